@@ -16,6 +16,8 @@ package csb_pkg;
   localparam int SLOT_ROWS      = 16;
   localparam int RB_FIRST_ROW   = 128;
   localparam int LINE_WORDS_MAX = 256;
+  localparam int ROW_BITS       = $clog2(BANK_ROWS);
+  localparam int BANK_BITS      = $clog2(NUM_BANKS);
 
   // Frame memory
   localparam int LINE_PITCH_LOG2  = 13;
