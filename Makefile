@@ -1,0 +1,44 @@
+# ----------------------------------------------------------------------------
+# Makefile : build, check and hand-off targets of csb_port
+# ----------------------------------------------------------------------------
+
+SHELL   := /bin/bash
+CONFIG  := signoff/csb_port.toml
+SIGNOFF := signoff
+OUT     := build/signoff
+
+include tools/tools.mk
+include flow/flow.mk
+include tools/checks.mk
+-include murphi/model.mk
+
+.PHONY: all test ci bench mutants early signoff clean
+
+all: detail_place
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# The test command of the README: bench, flow to placement, equivalence of
+# the placed netlist, early sign-off of the placed DEF and the floorplan check.
+test ci: bench flow-check eqcheck-placed early
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(OUT)/bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only mutants --out $(OUT)/mutants
+
+early: $(FLOW_DIR)/3_detail.odb
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/3_detail.def --out $(OUT)/early
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+signoff:
+	$(SIGNOFF) run $(CONFIG) --out $(OUT)/csb_port
+
+clean:
+	rm -rf build/synth build/flow build/eqcheck build/signoff
