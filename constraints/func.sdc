@@ -1,0 +1,113 @@
+# ----------------------------------------------------------------------------
+# func.sdc : functional mode constraints of the port
+# ----------------------------------------------------------------------------
+
+set constraints_dir [file dirname [file normalize [info script]]]
+source [file join $constraints_dir ports.tcl]
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name clk_core -period 938 [get_ports clk_core]
+create_clock -name clk_link -period 4000 [get_ports clk_link]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Functional mode holds scan shift off.
+set_case_analysis 0 [get_ports scan_en]
+
+# Functional mode takes every reset through its synchronizer, not the test bypass.
+set_case_analysis 0 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Drivers, loads and derates
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# The SRAM views are typical only, so their delays take a 10% derate.
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64 */fakeregfile_64x64}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+# ----------------------------------------------------------------------------
+# clk_core ports
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core_arrival [at_mean_arrival clk_core]
+
+# Camera inputs
+set_input_delay {*}$core_arrival -max 330 $camera_inputs
+set_input_delay {*}$core_arrival -min 0 $camera_inputs
+
+# Memory port: 420 ps on the base revision and 515 ps after the ECO.
+if {[info exists ::AXI_DELAY_PS]} {
+  set memory_budget $::AXI_DELAY_PS
+} elseif {[info exists ::env(AXI_DELAY_PS)]} {
+  set memory_budget $::env(AXI_DELAY_PS)
+} else {
+  set memory_budget 420
+}
+set_input_delay {*}$core_arrival -max $memory_budget $memory_inputs
+set_input_delay {*}$core_arrival -min 0 $memory_inputs
+set_output_delay {*}$core_arrival -max $memory_budget $memory_outputs
+set_output_delay {*}$core_arrival -min 0 $memory_outputs
+
+# Reset and test ports of the core chains
+set_input_delay {*}$core_arrival -max 470 [get_ports rst_core_n]
+set_input_delay {*}$core_arrival -min 0 [get_ports rst_core_n]
+set_input_delay {*}$core_arrival -max 470 $core_test_inputs
+set_input_delay {*}$core_arrival -min 0 $core_test_inputs
+set_output_delay {*}$core_arrival -max 470 $core_test_outputs
+set_output_delay {*}$core_arrival -min 0 $core_test_outputs
+
+# ----------------------------------------------------------------------------
+# clk_link ports
+# ----------------------------------------------------------------------------
+
+set link_arrival [at_mean_arrival clk_link]
+
+# Emulator link
+set_input_delay {*}$link_arrival -max 1600 $link_inputs
+set_input_delay {*}$link_arrival -min 0 $link_inputs
+set_output_delay {*}$link_arrival -max 1600 $link_outputs
+set_output_delay {*}$link_arrival -min 0 $link_outputs
+
+# Reset and test ports of the link chains
+set_input_delay {*}$link_arrival -max 470 [get_ports rst_link_n]
+set_input_delay {*}$link_arrival -min 0 [get_ports rst_link_n]
+set_input_delay {*}$link_arrival -max 470 $link_test_inputs
+set_input_delay {*}$link_arrival -min 0 $link_test_inputs
+set_output_delay {*}$link_arrival -max 470 $link_test_outputs
+set_output_delay {*}$link_arrival -min 0 $link_test_outputs
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+source [file join $constraints_dir crossings.tcl]
+
+# ----------------------------------------------------------------------------
+# Reset pins
+# ----------------------------------------------------------------------------
+
+# Each reset pin is asynchronous and reaches only the first stages of its two
+# synchronizers, so its paths are bounded to one core period.
+set_max_delay 938 -ignore_clock_latency -from [get_ports {rst_core_n rst_link_n}]
+
+# The same paths have no hold check, because the pins have no fixed phase.
+set_false_path -hold -from [get_ports {rst_core_n rst_link_n}]

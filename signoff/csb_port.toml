@@ -1,0 +1,86 @@
+# ----------------------------------------------------------------------------
+# csb_port.toml : sign-off configuration of the camera speed-bridge port
+# ----------------------------------------------------------------------------
+
+include = "signoff/csb_port.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/csb_port.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+vars = { AXI_DELAY_PS = "420" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops replace the plain ones after the floorplan, and the chains are stitched by location after global placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_link_n"]
+modes  = ["func"]
+reason = "outside reset pins, each synchronized into both clock domains"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_link_n"]
+modes  = ["shift"]
+reason = "test mode takes each reset straight from its pin and bypasses the synchronizers, and the pins stay inactive during shift"
+
+# The FIFO words themselves cross inside the two-clock register files, where
+# the check does not look, so only their pointers are listed.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_link_fifo.wr_ptr_gray", "u_link_fifo.rd_ptr_gray"]
+reason = "Gray-coded pointers of the link FIFO, one bit changing per clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_link_rx.cfg_req_toggle", "u_config.cfg_ack_toggle"]
+reason = "request and acknowledge toggles of the configuration crossing"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_link_rx.cfg_req_write", "u_link_rx.cfg_req_error",
+          "u_link_rx.cfg_req_addr", "u_link_rx.cfg_req_data"]
+reason = "held from the request toggle until the acknowledge returns, and loaded by the core only after its synchronizer has seen the toggle"
+
+[power]
+workload = "test=workload"
