@@ -67,6 +67,7 @@ package csb_ref_pkg;
   // ==========================================================================
 
   int  errors      = 0;
+  bit  verbose     = 0;
   int  fail_prints = 0;
   real core_period = 0.938;
 
@@ -226,6 +227,7 @@ package csb_ref_pkg;
   bit      fr_entered  [MAX_FRAMES];
   bit      fr_dead     [MAX_FRAMES];
   bit      fr_fe_sent  [MAX_FRAMES];
+  realtime fr_fe_time  [MAX_FRAMES];
   int      fr_epoch    [MAX_FRAMES];
   logic [1:0] fr_out_vc [MAX_FRAMES];
   int      fr_buffer   [MAX_FRAMES];
@@ -308,12 +310,15 @@ package csb_ref_pkg;
   bit      rp_pace_ok [4];
   int      rp_cut [4];
   int      rp_frames_seen [4];
+  realtime rp_last_time [4];
   bit      pace_check = 0;
   real     pace_tol_ns = 400.0;
+  int      max_wc_seen = 0;
 
   logic [127:0] lp_beat [$];
   int      lp_expect = 0;
   bit      lp_cut_ok = 0;
+  bit      lp_need_sot = 0;
   int      line_open_vc = -1;
   int      link_packets = 0;
 
@@ -533,7 +538,9 @@ package csb_ref_pkg;
       logic [7:0]  bytes [$];
       logic [31:0] w;
       bit          good;
+      int          drop_after;
       f = frame_used++;
+      drop_after = -1;
       fr_camera[f]   = c;
       fr_first[f]    = line_used;
       fr_lines[f]    = fb_n;
@@ -577,7 +584,7 @@ package csb_ref_pkg;
 
         // Counted events and the frame's drop point
         bad = 0;
-        if (drop == fb_n) begin
+        if (drop == fb_n && drop_after < 0) begin
           if (popcount32(fb_ls_mask[k]) == 1) fr_n_corr[f]++;
           if (popcount32(fb_ls_mask[k]) >= 2) begin fr_n_eccerr[f]++; bad = 1; end
           if (!bad) begin
@@ -588,13 +595,17 @@ package csb_ref_pkg;
           if (!bad && k >= buf_lines) bad = 1;
           if (!bad && fb_phy[k] >= 0) bad = 1;
           if (!bad && fb_crc_bad[k]) begin fr_n_crc[f]++; bad = 1; end
-          if (!bad) begin
-            if (popcount32(fb_le_mask[k]) == 1) fr_n_corr[f]++;
-            if (popcount32(fb_le_mask[k]) >= 2) begin fr_n_eccerr[f]++; bad = 1; end
-          end
           if (bad) begin
             drop = k;
             good = 0;
+          end
+          else begin
+            if (popcount32(fb_le_mask[k]) == 1) fr_n_corr[f]++;
+            if (popcount32(fb_le_mask[k]) >= 2) begin
+              fr_n_eccerr[f]++;
+              drop_after = k + 1;
+              good = 0;
+            end
           end
         end
 
@@ -626,7 +637,7 @@ package csb_ref_pkg;
       end
 
       // FE
-      if (drop == fb_n) begin
+      if (drop == fb_n && drop_after < 0) begin
         if (popcount32(fb_fe_mask) == 1) fr_n_corr[f]++;
         if (popcount32(fb_fe_mask) >= 2) begin fr_n_eccerr[f]++; good = 0; end
       end
@@ -634,7 +645,8 @@ package csb_ref_pkg;
       push_word(c, hdr, 1, 0, 0, 1, f);
       cam_gap(c, gap_after);
 
-      fr_drop_at[f] = drop;
+      // A bad LE leaves its own line free to be written before the drop
+      fr_drop_at[f] = (drop_after >= 0) ? drop_after : drop;
       fr_good[f]    = good;
       fr_expect[f]  = expect_kind;
       return f;
@@ -672,10 +684,11 @@ package csb_ref_pkg;
       int c;
       c = fr_camera[f];
       fr_fe_sent[f] = 1;
+      fr_fe_time[f] = $realtime;
       if (!fr_entered[f] || fr_dead[f]) return;
-      tot[c][C_ECCCOR] += fr_n_corr[f];
-      tot[c][C_ECCERR] += fr_n_eccerr[f];
-      tot[c][C_CRC]    += fr_n_crc[f];
+      tot[c][C_ECCCOR] += longint'(fr_n_corr[f]);
+      tot[c][C_ECCERR] += longint'(fr_n_eccerr[f]);
+      tot[c][C_CRC]    += longint'(fr_n_crc[f]);
       try_complete(f);
     endfunction
 
@@ -689,6 +702,7 @@ package csb_ref_pkg;
       fr_complete[f] = 1;
       ring_ptr[c] = (fr_buffer[f] + 1) % int'(m_count[c][5:0]);
       comp_q[c].push_back(f);
+      rp_last_time[c] = $realtime;
       tot[c][C_CAPTURED]++;
     endfunction
 
@@ -760,7 +774,7 @@ package csb_ref_pkg;
           if (!fr_entered[g] || fr_dead[g] || fr_lines[g] == 0) continue;
           l = line_pool[fr_first[g]];
           if (hdr != (l.wc == 0)) continue;
-          if (!hdr && (len != words_of(l.wc) - 1 || !line_payload_matches(l, 1))) continue;
+          if (!hdr && (len != words_of(int'(l.wc)) - 1 || !line_payload_matches(l, 1))) continue;
           if (hdr && !line_header_matches(l, 0)) continue;
           f = g;
           cap_pos[c] = p;
@@ -788,9 +802,9 @@ package csb_ref_pkg;
       l = line_pool[fr_first[f] + k];
       if (!hdr) begin
         if (l.wc == 0) fail($sformatf("AW %s: payload burst for a WC=0 line", where));
-        if (len != words_of(l.wc) - 1)
+        if (len != words_of(int'(l.wc)) - 1)
           fail($sformatf("AW %s: AWLEN %0d, expected %0d for WC %0d", where, len,
-                         words_of(l.wc) - 1, l.wc));
+                         words_of(int'(l.wc)) - 1, l.wc));
         for (int i = 0; i <= len && i < MAX_BEATS; i++) begin
           logic [31:0] strb;
           strb = 32'hFFFF_FFFF;
@@ -884,7 +898,9 @@ package csb_ref_pkg;
         rp_frame[c] = -2;
         return;
       end
-      tot[c][C_RDROP] += p - rp_cursor[c];
+      tot[c][C_RDROP] += longint'(p) - longint'(rp_cursor[c]);
+      if (verbose && p != rp_cursor[c]) $display("%0.1f ns: channel %0d skipped %0d stored frames",
+                                                 $realtime, c, p - rp_cursor[c]);
       for (int q = rp_cursor[c]; q < p; q++)
         if (fr_expect[comp_q[c][q]] != EXP_MAY && !allow_replay_drop)
           fail($sformatf("link channel %0d: stored frame %0d skipped on replay", c, comp_q[c][q]));
@@ -898,6 +914,7 @@ package csb_ref_pkg;
       logic [1:0]  vc;
       logic [15:0] wc;
       int c;
+      real tol;
       string tag;
       h  = lp_beat[0][31:0];
       dt = h[5:0];
@@ -905,6 +922,10 @@ package csb_ref_pkg;
       wc = h[23:8];
       link_packets++;
       tag = $sformatf("link packet DT %h VC %0d WC %0d", dt, vc, wc);
+      if (dt >= 6'h10 && dt != DT_CFG && int'(wc) > max_wc_seen) max_wc_seen = int'(wc);
+
+      // A due packet can wait behind whole lines of the other three channels
+      tol = pace_tol_ns + 3.0 * 4.0 * real'(4 + (max_wc_seen + 15) / 16);
 
       // Configuration response
       if (dt == DT_CFG) begin
@@ -929,7 +950,8 @@ package csb_ref_pkg;
         fail($sformatf("%s: no camera replays on this VC", tag));
         return;
       end
-      if (line_open_vc >= 0 && line_open_vc != vc)
+      rp_last_time[c] = $realtime;
+      if (line_open_vc >= 0 && line_open_vc != int'(vc))
         fail($sformatf("%s: packet inside a line of VC %0d", tag, line_open_vc));
 
       case (dt)
@@ -943,8 +965,9 @@ package csb_ref_pkg;
             fail($sformatf("%s: first FS %0.1f ns after START, FRAME_TIME is %0.1f ns", tag,
                            $realtime - m_start_time[c], real'(m_ftime[c]) * core_period));
           if (pace_check && rp_pace_ok[c] && !rp_first_fs[c] &&
-              $realtime < rp_fs_time[c] + real'(m_ftime[c]) * core_period - pace_tol_ns)
+              $realtime < rp_fs_time[c] + real'(m_ftime[c]) * core_period - tol)
             fail($sformatf("%s: FS %0.1f ns after the previous FS", tag, $realtime - rp_fs_time[c]));
+          if (verbose) $display("%0.1f ns: channel %0d FS %0d", $realtime, c, wc);
           rp_first_fs[c] = 0;
           rp_pace_ok[c]  = 1;
           rp_fs_time[c]  = $realtime;
@@ -968,9 +991,11 @@ package csb_ref_pkg;
               tot[c][C_SENT]++;
             end
             if (pace_check && rp_line[c] > 0 &&
-                $realtime < rp_ls_time[c] + real'(m_ltime[c]) * core_period - pace_tol_ns)
+                $realtime < rp_ls_time[c] + real'(m_ltime[c]) * core_period - tol)
               fail($sformatf("%s: FE %0.1f ns after the last LS", tag, $realtime - rp_ls_time[c]));
           end
+          if (verbose) $display("%0.1f ns: channel %0d FE %0d after %0d lines", $realtime, c, wc,
+                                rp_line[c]);
           rp_frames_seen[c]++;
           rp_state[c] = 0;
         end
@@ -979,10 +1004,10 @@ package csb_ref_pkg;
           if (wc != 16'(rp_line[c] + 1)) fail($sformatf("%s: line number, expected %0d", tag,
                                                         rp_line[c] + 1));
           if (pace_check && rp_line[c] > 0 &&
-              $realtime < rp_ls_time[c] + real'(m_ltime[c]) * core_period - pace_tol_ns)
+              $realtime < rp_ls_time[c] + real'(m_ltime[c]) * core_period - tol)
             fail($sformatf("%s: LS %0.1f ns after the previous LS", tag, $realtime - rp_ls_time[c]));
           rp_ls_time[c] = $realtime;
-          line_open_vc = vc;
+          line_open_vc = int'(vc);
           rp_state[c] = 2;
         end
         DT_LE: begin
@@ -1021,6 +1046,8 @@ package csb_ref_pkg;
 
     // One accepted link_tx beat
     static function automatic void link_beat(input logic [127:0] data, input bit sot);
+      if (lp_need_sot && !sot) fail("link: first beat after a reset has no start mark");
+      lp_need_sot = 0;
       if (sot) begin
         if (lp_beat.size() != 0) begin
           if (!lp_cut_ok) fail($sformatf("link: start mark after %0d of %0d beats of a packet",
@@ -1064,10 +1091,10 @@ package csb_ref_pkg;
         high = low;
       end
       if (i == C_RDROP) begin
-        pending = comp_q[c].size() - rp_cursor[c];
-        high = low + pending + rp_cut[c];
+        pending = longint'(comp_q[c].size()) - longint'(rp_cursor[c]);
+        high = low + pending + longint'(rp_cut[c]);
       end
-      if (i == C_SENT) high = low + rp_cut[c];
+      if (i == C_SENT) high = low + longint'(rp_cut[c]);
       if (i == C_LATE && !late_lines_zero) begin
         low  = 0;
         high = 64'h7FFF_FFFF;
@@ -1139,9 +1166,11 @@ package csb_ref_pkg;
         rp_frame[c]   = -1;
         rp_line[c]    = 0;
         rp_pace_ok[c] = 0;
+        rp_last_time[c] = $realtime;
       end
       line_open_vc = -1;
       lp_cut_ok    = 1;
+      lp_need_sot  = 1;
     endfunction
 
     // Final capture outcome check
@@ -1158,6 +1187,29 @@ package csb_ref_pkg;
           fail($sformatf("%s: camera %0d frame %0d was captured but must be dropped", phase,
                          fr_camera[f], f));
       end
+    endfunction
+
+    // Configuration packets on link_rx
+    static function automatic void push_write(input logic [15:0] addr, input logic [31:0] data,
+                                       input logic [31:0] hdr_mask = 0, input bit bad_crc = 0);
+      logic [15:0] crc;
+      crc = 16'hFFFF;
+      crc = crc16_byte(crc, addr[7:0]);
+      crc = crc16_byte(crc, addr[15:8]);
+      for (int j = 0; j < 4; j++) crc = crc16_byte(crc, data[8*j +: 8]);
+      if (bad_crc) crc = crc ^ 16'h0100;
+      rx_q.push_back({1'b1, make_header(2'b00, DT_CFG, 16'd6) ^ hdr_mask});
+      rx_q.push_back({1'b0, data[15:0], addr});
+      rx_q.push_back({1'b0, crc, data[31:16]});
+    endfunction
+
+    static function automatic void push_read(input logic [15:0] addr, input logic [31:0] hdr_mask = 0);
+      logic [15:0] crc;
+      crc = 16'hFFFF;
+      crc = crc16_byte(crc, addr[7:0]);
+      crc = crc16_byte(crc, addr[15:8]);
+      rx_q.push_back({1'b1, make_header(2'b00, DT_CFG, 16'd2) ^ hdr_mask});
+      rx_q.push_back({1'b0, crc, addr});
     endfunction
 
   endclass
