@@ -31,7 +31,10 @@ module csb_capture
   input  logic         claim_ack,
   input  logic         claim_ok,
   input  logic [4:0]   claim_buffer,
+  // Buffer bases are 8 KiB aligned, so bits 12:0 are not used
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [39:0]  claim_base,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic         desc_valid,
   input  logic         desc_ready,
@@ -51,7 +54,7 @@ module csb_capture
   input  logic         free_valid,
   input  logic [8:0]   free_words,
 
-  output logic         ev_cap_drop,
+  output logic [1:0]   ev_cap_drop,
   output logic         ev_crc_error,
   output logic         ev_ecc_corrected,
   output logic         ev_ecc_error
@@ -97,12 +100,14 @@ module csb_capture
   logic [23:0] fixed_header;
   logic        fixed_corrected;
   logic        fixed_uncorrectable;
+  logic [5:0]  unused_ecc;
+  logic [5:0]  unused_syndrome;
 
   csb_ecc u_ecc (
     .data_in       (pin_data[23:0]),
     .ecc_in        (pin_data[29:24]),
-    .ecc_out       (),
-    .syndrome      (),
+    .ecc_out       (unused_ecc),
+    .syndrome      (unused_syndrome),
     .data_out      (fixed_header),
     .corrected     (fixed_corrected),
     .uncorrectable (fixed_uncorrectable)
@@ -161,7 +166,7 @@ module csb_capture
   logic [15:0] crc_rx;
   logic        pkt_err;
   logic [1:0]  lane;
-  logic [8:0]  cur_start;
+  logic [9:0]  cur_start;
   logic [8:0]  cur_words;
   logic [15:0] cur_wc;
   logic [5:0]  cur_dt;
@@ -171,14 +176,14 @@ module csb_capture
   // Line check, one cycle after the last word
   logic        chk;
 
-  // Word buffer accounting
-  logic [8:0]  wp;
-  logic [8:0]  pushed_ptr;
-  logic [8:0]  commit_ptr;
-  logic [9:0]  free_count;
+  // Word buffer pointers, with a wrap bit above the 512-word index
+  logic [9:0]  wp;
+  logic [9:0]  pushed_ptr;
+  logic [9:0]  commit_ptr;
+  logic [9:0]  tail_ptr;
+  logic        buffer_full;
   logic        line_open;
   logic [3:0]  unres_lines;
-  logic [9:0]  unres_words;
   logic [3:0]  credits;
 
   // Word FIFO and write port register
@@ -212,6 +217,7 @@ module csb_capture
   logic fs_ok;
   logic fs_accept;
   logic fs_reject;
+  logic fs_nested;
   logic start_line;
   logic fe_accept;
 
@@ -225,7 +231,6 @@ module csb_capture
   assign hdr_line     = hdr_ours & ~word_err & hdr_long;
 
   assign line_ok = ~hdr_overlong
-                 & (free_count >= {1'b0, hdr_words})
                  & (credits != 4'd0)
                  & (lines_started < cfg_buf_lines);
 
@@ -241,6 +246,7 @@ module csb_capture
   logic       has_payload;
   logic       last_payload;
   logic       final_word;
+  logic       word_end;
   logic       wr_req;
   logic       fifo_full;
   logic       overflow;
@@ -256,11 +262,13 @@ module csb_capture
   assign last_payload = ~crc_hi_wait & ((remain == 16'd4) | (~big & (part != 2'd0)));
   assign final_word   = crc_hi_wait | (~big & (part != 2'd3));
 
+  // A word that completes into a full buffer drops its frame and is not written
+  assign word_end  = (lane == 2'd3) | last_payload;
   assign wr_req    = is_data & in_payload & has_payload;
   assign fifo_full = fifo_count == FIFO_DEPTH[$clog2(FIFO_DEPTH+1)-1:0];
-  assign overflow  = wr_req & (lane == 2'd0) & fifo_full;
+  assign overflow  = wr_req & (((lane == 2'd0) & fifo_full) | (word_end & buffer_full));
   assign wr_en     = wr_req & ~overflow;
-  assign commit    = wr_en & ((lane == 2'd3) | last_payload);
+  assign commit    = wr_en & word_end;
 
   // Bytes past the payload (the CRC) are written as zero
   always_comb begin
@@ -295,7 +303,7 @@ module csb_capture
   logic        push_line;
   logic        term_push;
   logic        push_any;
-  logic [8:0]  push_end;
+  logic [9:0]  push_end;
 
   assign chk_good   = (crc_acc == crc_rx) & ~pkt_err;
   assign chk_fail   = chk & ~chk_good;
@@ -313,6 +321,7 @@ module csb_capture
   assign fs_ok     = ~claim_req & (~term_pending | term_push) & (credits != 4'd0);
   assign fs_accept = is_header & hdr_fs & cfg_capture_en & ~frame_active & fs_ok;
   assign fs_reject = is_header & hdr_fs & cfg_capture_en & ~frame_active & ~fs_ok;
+  assign fs_nested = is_header & hdr_fs & cfg_capture_en & frame_active;
 
   assign start_line = is_header & frame_active & hdr_line & line_ok & ~drop_event;
   assign fe_accept  = is_header & frame_active & hdr_fe & ~drop_event;
@@ -321,7 +330,7 @@ module csb_capture
   assign push_line = line_ready & ~drop_event;
   assign term_push = term_pending & claimed;
   assign push_any  = push_line | term_push;
-  assign push_end  = cur_start + cur_words;
+  assign push_end  = cur_start + {1'b0, cur_words};
 
   // ----------------------------------------------------------------------------
   // Frame state
@@ -461,31 +470,26 @@ module csb_capture
   // Word buffer accounting
   // ----------------------------------------------------------------------------
 
-  // A failed claim also takes back the lines queued unresolved
+  // The buffer holds the words from the spill mover's tail up to the write
+  // pointer, so a rewind of the write pointer also returns a dropped line's words
   logic       open_back;
-  logic [9:0] free_add;
-  logic [9:0] free_sub;
-  logic [9:0] free_back;
   logic [3:0] credit_back;
   logic [3:0] credit_take;
   logic       queue_pop;
 
   assign open_back   = release_lines & line_open;
-  assign free_add    = free_valid ? {1'b0, free_words} : 10'd0;
-  assign free_sub    = start_line ? {1'b0, hdr_words} : 10'd0;
-  assign free_back   = (open_back ? {1'b0, cur_words} : 10'd0) + (claim_fail ? unres_words : 10'd0);
   assign credit_back = {3'b000, open_back} + (claim_fail ? unres_lines + 4'd1 : 4'd0) + {3'b000, queue_pop};
   assign credit_take = {3'b000, fs_accept} + {3'b000, start_line};
+  assign buffer_full = (wp[9] != tail_ptr[9]) & (wp[8:0] == tail_ptr[8:0]);
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      wp          <= 9'd0;
-      pushed_ptr  <= 9'd0;
-      commit_ptr  <= 9'd0;
-      free_count  <= 10'd512;
+      wp          <= 10'd0;
+      pushed_ptr  <= 10'd0;
+      commit_ptr  <= 10'd0;
+      tail_ptr    <= 10'd0;
       line_open   <= 1'b0;
       unres_lines <= 4'd0;
-      unres_words <= 10'd0;
       credits     <= QUEUE_DEPTH[3:0];
     end else begin
       if (claim_fail) begin
@@ -493,7 +497,7 @@ module csb_capture
       end else if (release_lines) begin
         wp <= pushed_ptr;
       end else if (commit) begin
-        wp <= wp + 9'd1;
+        wp <= wp + 10'd1;
       end
 
       if (claim_fail) begin
@@ -508,12 +512,14 @@ module csb_capture
         commit_ptr <= pushed_ptr;
       end
 
+      if (free_valid) begin
+        tail_ptr <= tail_ptr + {1'b0, free_words};
+      end
+
       if (claim_ack) begin
         unres_lines <= 4'd0;
-        unres_words <= 10'd0;
       end else if (push_line & ~claimed) begin
         unres_lines <= unres_lines + 4'd1;
-        unres_words <= unres_words + {1'b0, cur_words};
       end
 
       if (start_line) begin
@@ -522,8 +528,7 @@ module csb_capture
         line_open <= 1'b0;
       end
 
-      free_count <= free_count + free_add + free_back - free_sub;
-      credits    <= credits + credit_back - credit_take;
+      credits <= credits + credit_back - credit_take;
     end
   end
 
@@ -545,7 +550,11 @@ module csb_capture
   end
 
   for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_entry
+    logic [8:0] entry_addr;
+
     for (genvar k = 0; k < 4; k++) begin : g_lane
+      logic [31:0] lane_word;
+
       assign lane_enable[e][k] = wr_en & (fifo_wptr == e) & ((lane == k) | (lane == 2'd0));
 
       csb_clock_gate u_gate (
@@ -556,13 +565,17 @@ module csb_capture
       );
 
       always_ff @(posedge lane_clock[e][k]) begin
-        fifo_data[e][32*k +: 32] <= lane_data[k];
+        lane_word <= lane_data[k];
       end
+
+      assign fifo_data[e][32*k +: 32] = lane_word;
     end
 
     always_ff @(posedge lane_clock[e][0]) begin
-      fifo_addr[e] <= wp;
+      entry_addr <= wp[8:0];
     end
+
+    assign fifo_addr[e] = entry_addr;
   end
 
   logic fifo_pop;
@@ -639,6 +652,14 @@ module csb_capture
   logic [26:0] queue_base   [QUEUE_DEPTH];
 
   for (genvar q = 0; q < QUEUE_DEPTH; q++) begin : g_queue
+    logic [1:0]  entry_kind;
+    logic [8:0]  entry_start;
+    logic [23:0] entry_info;
+    logic [15:0] entry_crc;
+    logic [15:0] entry_line;
+    logic [4:0]  entry_buffer;
+    logic [26:0] entry_base;
+
     csb_clock_gate u_gate (
       .clk         (clk),
       .enable      (push_any & (queue_wptr == q)),
@@ -647,12 +668,18 @@ module csb_capture
     );
 
     always_ff @(posedge queue_clock[q]) begin
-      queue_kind[q]   <= new_kind;
-      queue_start[q]  <= cur_start;
-      queue_info[q]   <= new_info;
-      queue_crc[q]    <= crc_rx;
-      queue_line[q]   <= new_line;
+      entry_kind  <= new_kind;
+      entry_start <= cur_start[8:0];
+      entry_info  <= new_info;
+      entry_crc   <= crc_rx;
+      entry_line  <= new_line;
     end
+
+    assign queue_kind[q]  = entry_kind;
+    assign queue_start[q] = entry_start;
+    assign queue_info[q]  = entry_info;
+    assign queue_crc[q]   = entry_crc;
+    assign queue_line[q]  = entry_line;
 
     // Buffer and base, written again when a late claim resolves the entry
     assign frame_load[q] = (push_any & (queue_wptr == q)) | (claim_pass & ~resolved[q]);
@@ -665,9 +692,12 @@ module csb_capture
     );
 
     always_ff @(posedge frame_clock[q]) begin
-      queue_buffer[q] <= new_buffer;
-      queue_base[q]   <= new_base;
+      entry_buffer <= new_buffer;
+      entry_base   <= new_base;
     end
+
+    assign queue_buffer[q] = entry_buffer;
+    assign queue_base[q]   = entry_base;
 
     always_ff @(posedge clk) begin
       if (rst_q) begin
@@ -727,7 +757,10 @@ module csb_capture
   logic [8:0]  desc_start;
   logic [23:0] desc_info;
   logic [26:0] desc_base_high;
+  // A stored WC is at most 4,096, so bits 15:13 are not needed for the word count
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0] head_wc;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign head_wc = queue_info[queue_rptr][15:0];
 
@@ -763,12 +796,13 @@ module csb_capture
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      ev_cap_drop      <= 1'b0;
+      ev_cap_drop      <= 2'd0;
       ev_crc_error     <= 1'b0;
       ev_ecc_corrected <= 1'b0;
       ev_ecc_error     <= 1'b0;
     end else begin
-      ev_cap_drop      <= drop_event | fs_reject;
+      // An FS inside a frame drops that frame and the one it starts
+      ev_cap_drop      <= {1'b0, drop_event} + {1'b0, fs_reject | fs_nested};
       ev_crc_error     <= chk & (crc_acc != crc_rx);
       ev_ecc_corrected <= is_header & hdr_corrected;
       ev_ecc_error     <= is_header & hdr_uncorrectable;

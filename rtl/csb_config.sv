@@ -27,17 +27,20 @@ module csb_config
   output logic [3:0][27:0]  cfg_frame_time,
   output logic [3:0]        cmd_start,
   output logic [3:0]        cmd_stop,
+  output logic [3:0]        cmd_clear,
   input  logic [3:0]        replaying,
 
   input  logic [3:0]        ev_frame_captured,
-  input  logic [3:0]        ev_cap_drop,
+  input  logic [3:0][1:0]   ev_capture_drop,
+  input  logic [3:0]        ev_write_drop,
   input  logic [3:0]        ev_frame_sent,
   input  logic [3:0]        ev_replay_drop,
   input  logic [3:0]        ev_late_line,
   input  logic [3:0]        ev_crc_error,
   input  logic [3:0]        ev_ecc_corrected,
   input  logic [3:0]        ev_ecc_error,
-  input  logic [3:0]        ev_axi_error,
+  input  logic [3:0]        ev_write_error,
+  input  logic [3:0]        ev_read_error,
 
   output logic              resp_valid,
   input  logic              resp_ready,
@@ -182,7 +185,7 @@ module csb_config
   logic       global_command_ok;
 
   assign locked     = replaying[camera];
-  assign count_ok   = (q_data != 32'd0) & (q_data <= 32'd32);
+  assign count_ok   = (q_data[5:0] != 6'd0) & (q_data[5:0] <= 6'(MAX_BUFFERS));
   assign new_out_vc = q_data[4:3];
 
   // Output VC already held by another enabled camera
@@ -248,8 +251,18 @@ module csb_config
 
   logic [3:0] bank_clock;
   logic [3:0] bank_write;
+  logic [3:0] clear_now;
 
   for (genvar c = 0; c < 4; c++) begin : g_camera
+    logic         capture_en;
+    logic [1:0]   in_vc;
+    logic [1:0]   out_vc;
+    logic [39:13] ring_base;
+    logic [15:0]  buf_lines;
+    logic [5:0]   buf_count;
+    logic [23:0]  line_time;
+    logic [27:0]  frame_time;
+
     assign bank_write[c] = write_cfg_ok & (camera == c);
 
     // Reset values load through the gate, so it opens during reset
@@ -262,40 +275,51 @@ module csb_config
 
     always_ff @(posedge bank_clock[c]) begin
       if (rst_q) begin
-        cfg_capture_en[c] <= 1'b0;
-        cfg_in_vc[c]      <= 2'd0;
-        cfg_out_vc[c]     <= 2'd0;
-        cfg_ring_base[c]  <= 27'h0;
-        cfg_buf_lines[c]  <= 16'h0438;
-        cfg_buf_count[c]  <= 6'd4;
-        cfg_line_time[c]  <= 24'h00_1000;
-        cfg_frame_time[c] <= 28'h010_0000;
+        capture_en <= 1'b0;
+        in_vc      <= 2'd0;
+        out_vc     <= 2'd0;
+        ring_base  <= 27'h0;
+        buf_lines  <= 16'h0438;
+        buf_count  <= 6'd4;
+        line_time  <= 24'h00_1000;
+        frame_time <= 28'h010_0000;
       end else begin
         case (reg_num)
           REG_CFG: begin
-            cfg_capture_en[c] <= q_data[0];
-            cfg_in_vc[c]      <= q_data[2:1];
-            cfg_out_vc[c]     <= q_data[4:3];
+            capture_en <= q_data[0];
+            in_vc      <= q_data[2:1];
+            out_vc     <= q_data[4:3];
           end
-          REG_RING_LO:    cfg_ring_base[c][31:13] <= q_data[31:13];
-          REG_RING_HI:    cfg_ring_base[c][39:32] <= q_data[7:0];
-          REG_BUF_LINES:  cfg_buf_lines[c]        <= q_data[15:0];
-          REG_BUF_COUNT:  cfg_buf_count[c]        <= q_data[5:0];
-          REG_LINE_TIME:  cfg_line_time[c]        <= q_data[23:0];
-          REG_FRAME_TIME: cfg_frame_time[c]       <= q_data[27:0];
+          REG_RING_LO:    ring_base[31:13] <= q_data[31:13];
+          REG_RING_HI:    ring_base[39:32] <= q_data[7:0];
+          REG_BUF_LINES:  buf_lines        <= q_data[15:0];
+          REG_BUF_COUNT:  buf_count        <= q_data[5:0];
+          REG_LINE_TIME:  line_time        <= q_data[23:0];
+          REG_FRAME_TIME: frame_time       <= q_data[27:0];
           default: ;
         endcase
       end
     end
+
+    assign cfg_capture_en[c] = capture_en;
+    assign cfg_in_vc[c]      = in_vc;
+    assign cfg_out_vc[c]     = out_vc;
+    assign cfg_ring_base[c]  = ring_base;
+    assign cfg_buf_lines[c]  = buf_lines;
+    assign cfg_buf_count[c]  = buf_count;
+    assign cfg_line_time[c]  = line_time;
+    assign cfg_frame_time[c] = frame_time;
 
     // Commands
     always_ff @(posedge clk) begin
       if (rst_q) begin
         cmd_start[c] <= 1'b0;
         cmd_stop[c]  <= 1'b0;
+        cmd_clear[c] <= 1'b0;
       end else begin
         cmd_start[c] <= do_write & camera_cmd & (camera == c) & (q_data[5:0] == CMD_START) & ~replaying[c];
         cmd_stop[c]  <= do_write & camera_cmd & (camera == c) & (q_data[5:0] == CMD_STOP) & replaying[c];
+        cmd_clear[c] <= clear_now[c];
       end
     end
   end
@@ -304,32 +328,45 @@ module csb_config
   // Event counters
   // ----------------------------------------------------------------------------
 
-  logic [COUNTERS-1:0] event_in [4];
-  logic [COUNTERS-1:0] event_q  [4];
-  logic [31:0]         counter  [4][COUNTERS];
-  logic [3:0]          clear_now;
+  // A counter can take more than one event in a cycle
+  logic [1:0]  event_in    [4][COUNTERS];
+  logic [1:0]  event_q     [4][COUNTERS];
+  logic [31:0] counter     [4][COUNTERS];
+  logic [32:0] counter_sum [4][COUNTERS];
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      event_in[c] = {ev_axi_error[c], ev_ecc_error[c], ev_ecc_corrected[c], ev_crc_error[c], ev_late_line[c],
-                     ev_replay_drop[c], ev_frame_sent[c], ev_cap_drop[c], ev_frame_captured[c]};
-      clear_now[c] = do_write & camera_cmd & (camera == c[1:0]) & (q_data[5:0] == CMD_CLEAR);
+      event_in[c][0] = {1'b0, ev_frame_captured[c]};
+      event_in[c][1] = ev_capture_drop[c] + {1'b0, ev_write_drop[c]};
+      event_in[c][2] = {1'b0, ev_frame_sent[c]};
+      event_in[c][3] = {1'b0, ev_replay_drop[c]};
+      event_in[c][4] = {1'b0, ev_late_line[c]};
+      event_in[c][5] = {1'b0, ev_crc_error[c]};
+      event_in[c][6] = {1'b0, ev_ecc_corrected[c]};
+      event_in[c][7] = {1'b0, ev_ecc_error[c]};
+      event_in[c][8] = {1'b0, ev_write_error[c]} + {1'b0, ev_read_error[c]};
+      clear_now[c]   = do_write & camera_cmd & (camera == c[1:0]) & (q_data[5:0] == CMD_CLEAR);
+      for (int n = 0; n < COUNTERS; n++) begin
+        counter_sum[c][n] = {1'b0, counter[c][n]} + {31'd0, event_q[c][n]};
+      end
     end
   end
 
-  // Clear wins over an increment in the same cycle
+  // Clear wins over an increment in the same cycle, and a carry saturates
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
-      if (rst_q) begin
-        event_q[c] <= '0;
-      end else begin
-        event_q[c] <= event_in[c];
-      end
       for (int n = 0; n < COUNTERS; n++) begin
+        if (rst_q) begin
+          event_q[c][n] <= 2'd0;
+        end else begin
+          event_q[c][n] <= event_in[c][n];
+        end
         if (rst_q | clear_now[c]) begin
           counter[c][n] <= 32'h0000_0000;
-        end else if (event_q[c][n] & (counter[c][n] != 32'hffff_ffff)) begin
-          counter[c][n] <= counter[c][n] + 32'h0000_0001;
+        end else if (counter_sum[c][n][32]) begin
+          counter[c][n] <= 32'hffff_ffff;
+        end else if (event_q[c][n] != 2'd0) begin
+          counter[c][n] <= counter_sum[c][n][31:0];
         end
       end
     end

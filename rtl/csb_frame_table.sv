@@ -104,8 +104,11 @@ module csb_frame_table
   logic [6:0]  table_addr;
   logic [63:0] table_a_wdata;
   logic [63:0] table_b_wdata;
+  // Only the address of table A and bits 33:0 of table B are read back
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] table_a_rdata;
   logic [63:0] table_b_rdata;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   csb_sram_128x64 u_table_a (
     .clk   (clk),

@@ -51,16 +51,22 @@ module csb_link_rx
   // Packet parser
   // ----------------------------------------------------------------------------
 
+  // Configuration packets ignore their VC, bits 7:6 of the header
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [23:0] fixed_header;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        header_uncorrectable;
+  logic [5:0]  unused_ecc;
+  logic [5:0]  unused_syndrome;
+  logic        unused_corrected;
 
   csb_ecc u_ecc (
     .data_in       (pin_data[23:0]),
     .ecc_in        (pin_data[29:24]),
-    .ecc_out       (),
-    .syndrome      (),
+    .ecc_out       (unused_ecc),
+    .syndrome      (unused_syndrome),
     .data_out      (fixed_header),
-    .corrected     (),
+    .corrected     (unused_corrected),
     .uncorrectable (header_uncorrectable)
   );
 

@@ -12,18 +12,13 @@ package csb_pkg;
   localparam int WRITER_RB      = 4;
   localparam int READER_SPILL   = 0;
   localparam int READER_REPACER = 1;
-  localparam int CAP_ROWS       = 32;
-  localparam int SLOT_ROWS      = 16;
-  localparam int RB_FIRST_ROW   = 128;
   localparam int LINE_WORDS_MAX = 256;
   localparam int ROW_BITS       = $clog2(BANK_ROWS);
   localparam int BANK_BITS      = $clog2(NUM_BANKS);
 
   // Frame memory
-  localparam int LINE_PITCH_LOG2  = 13;
-  localparam int LINE_HEADER_OFFS = 4096;
-  localparam int MAX_BUFFERS      = 32;
-  localparam int MAX_WR_BURSTS    = 8;
+  localparam int MAX_BUFFERS   = 32;
+  localparam int MAX_WR_BURSTS = 8;
 
   // CSI-2 data types
   localparam logic [5:0] DT_FS     = 6'h00;

@@ -135,6 +135,7 @@ module csb_port
   logic [3:0][27:0]  cfg_frame_time;
   logic [3:0]        cmd_start;
   logic [3:0]        cmd_stop;
+  logic [3:0]        cmd_clear;
   logic [3:0]        replaying;
 
   // ----------------------------------------------------------------------------
@@ -187,7 +188,7 @@ module csb_port
   logic [3:0]        free_valid;
   logic [3:0][8:0]   free_words;
 
-  logic [3:0]        ev_capture_drop;
+  logic [3:0][1:0]   ev_capture_drop;
   logic [3:0]        ev_crc_error;
   logic [3:0]        ev_ecc_corrected;
   logic [3:0]        ev_ecc_error;
@@ -417,7 +418,8 @@ module csb_port
   logic [3:0]        rb_abort;
   logic [3:0]        rb_idle;
 
-  logic [3:0]        ev_axi_error;
+  logic [3:0]        ev_write_error;
+  logic [3:0]        ev_read_error;
   logic [3:0]        ev_write_drop;
 
   csb_spill u_spill (
@@ -501,7 +503,8 @@ module csb_port
     .rb_done_error   (rb_done_error),
     .rb_abort        (rb_abort),
     .rb_idle         (rb_idle),
-    .ev_axi_error    (ev_axi_error),
+    .ev_write_error  (ev_write_error),
+    .ev_read_error   (ev_read_error),
     .ev_wr_drop      (ev_write_drop)
   );
 
@@ -575,6 +578,7 @@ module csb_port
     .cfg_frame_time  (cfg_frame_time),
     .cmd_start       (cmd_start),
     .cmd_stop        (cmd_stop),
+    .cmd_clear       (cmd_clear),
     .replaying       (replaying),
     .head_ready      (head_ready),
     .take            (take),
@@ -676,11 +680,6 @@ module csb_port
     .cfg_ack_toggle (cfg_ack_toggle)
   );
 
-  // Drops at capture and at the frame-memory write count together
-  logic [3:0]        ev_cap_drop;
-
-  assign ev_cap_drop = ev_capture_drop | ev_write_drop;
-
   csb_config u_config (
     .clk               (clk_core),
     .rst               (core_rst),
@@ -702,16 +701,19 @@ module csb_port
     .cfg_frame_time    (cfg_frame_time),
     .cmd_start         (cmd_start),
     .cmd_stop          (cmd_stop),
+    .cmd_clear         (cmd_clear),
     .replaying         (replaying),
     .ev_frame_captured (ev_frame_captured),
-    .ev_cap_drop       (ev_cap_drop),
+    .ev_capture_drop   (ev_capture_drop),
+    .ev_write_drop     (ev_write_drop),
     .ev_frame_sent     (ev_frame_sent),
     .ev_replay_drop    (ev_replay_drop),
     .ev_late_line      (ev_late_line),
     .ev_crc_error      (ev_crc_error),
     .ev_ecc_corrected  (ev_ecc_corrected),
     .ev_ecc_error      (ev_ecc_error),
-    .ev_axi_error      (ev_axi_error),
+    .ev_write_error    (ev_write_error),
+    .ev_read_error     (ev_read_error),
     .resp_valid        (resp_valid),
     .resp_ready        (resp_ready),
     .resp_addr         (resp_addr),

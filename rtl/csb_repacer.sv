@@ -13,6 +13,7 @@ module csb_repacer
   input  logic [3:0][27:0]    cfg_frame_time,
   input  logic [3:0]          cmd_start,
   input  logic [3:0]          cmd_stop,
+  input  logic [3:0]          cmd_clear,
   output logic [3:0]          replaying,
 
   input  logic [3:0]          head_ready,
@@ -98,6 +99,7 @@ module csb_repacer
       .cfg_frame_time (cfg_frame_time[c]),
       .cmd_start      (cmd_start[c]),
       .cmd_stop       (cmd_stop[c]),
+      .cmd_clear      (cmd_clear[c]),
       .replaying      (replaying[c]),
       .head_ready     (head_ready[c]),
       .take           (take[c]),

@@ -11,6 +11,7 @@ module csb_repacer_channel (
   input  logic [27:0] cfg_frame_time,
   input  logic        cmd_start,
   input  logic        cmd_stop,
+  input  logic        cmd_clear,
   output logic        replaying,
 
   input  logic        head_ready,
@@ -87,6 +88,7 @@ module csb_repacer_channel (
   logic [15:0] prefetch_line;
   logic [15:0] send_line;
   logic [15:0] frame_number;
+  logic [15:0] frame_number_next;
   logic [15:0] sent_number;
   logic        drop_on_take;
   logic        late;
@@ -94,8 +96,12 @@ module csb_repacer_channel (
   logic        first_ready;
   logic        start_ok;
   logic        next_ready;
+  logic        read_error;
 
   assign replaying = enabled;
+
+  // Frame numbers run from 1 to 0xFFFF and skip 0 at the wrap
+  assign frame_number_next = (frame_number == 16'hffff) ? 16'd1 : frame_number + 16'd1;
 
   // ----------------------------------------------------------------------------
   // Frame and line timers
@@ -140,6 +146,8 @@ module csb_repacer_channel (
   assign start_ok    = (lines == 16'd0)
                      | (first_ready & ((lines == 16'd1) | ((slot_state[1] == SLOT_READY) & ~slot_error[1])));
   assign next_ready  = (slot_state[send_line[0]] == SLOT_READY);
+  assign read_error  = ((slot_state[0] == SLOT_READY) & slot_error[0])
+                     | ((slot_state[1] == SLOT_READY) & slot_error[1]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -209,8 +217,9 @@ module csb_repacer_channel (
           end
         end
 
+        // A read error before FS drops the frame without waiting for its due time
         FRAME_LOADED: begin
-          if (xrst) begin
+          if (xrst || read_error) begin
             frame_state <= FRAME_DROP;
           end else if (frame_due) begin
             if (start_ok) begin
@@ -218,7 +227,7 @@ module csb_repacer_channel (
               item_kind    <= ITEM_FS;
               item_wc      <= frame_number;
               sent_number  <= frame_number;
-              frame_number <= frame_number + 16'd1;
+              frame_number <= frame_number_next;
               late         <= 1'b0;
               line_timer   <= '0;
               frame_state  <= FRAME_ACTIVE;
@@ -289,6 +298,11 @@ module csb_repacer_channel (
           end
         end
       endcase
+
+      // CLEAR restarts the numbering, and a frame already started keeps its own number
+      if (cmd_clear) begin
+        frame_number <= 16'd1;
+      end
     end
   end
 

@@ -92,7 +92,8 @@ module csb_spill
   input  logic [3:0]          rb_abort,
   output logic [3:0]          rb_idle,
 
-  output logic [3:0]          ev_axi_error,
+  output logic [3:0]          ev_write_error,
+  output logic [3:0]          ev_read_error,
   output logic [3:0]          ev_wr_drop
 );
 
@@ -148,9 +149,6 @@ module csb_spill
   // Write-out and read-back
   // ----------------------------------------------------------------------------
 
-  logic [3:0] write_axi_error;
-  logic [3:0] read_axi_error;
-
   csb_spill_writer u_writer (
     .clk            (clk),
     .rst            (rst_q),
@@ -196,7 +194,7 @@ module csb_spill
     .done_drop      (done_drop),
     .done_lines     (done_lines),
     .done_bytes     (done_bytes),
-    .ev_axi_error   (write_axi_error),
+    .ev_axi_error   (ev_write_error),
     .ev_wr_drop     (ev_wr_drop)
   );
 
@@ -234,9 +232,7 @@ module csb_spill
     .ls_wr_bank      (ls_wr_bank),
     .ls_wr_data      (ls_wr_data),
     .ls_wr_ready     (ls_wr_ready),
-    .ev_axi_error    (read_axi_error)
+    .ev_axi_error    (ev_read_error)
   );
-
-  assign ev_axi_error = write_axi_error | read_axi_error;
 
 endmodule

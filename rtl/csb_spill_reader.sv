@@ -12,7 +12,10 @@ module csb_spill_reader
   output logic           rb_req_ready,
   input  logic [1:0]     rb_req_channel,
   input  logic           rb_req_slot,
+  // Buffer bases are 8 KiB aligned, so bits 12:0 are not used
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [39:0]    rb_req_base,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [15:0]    rb_req_line,
   output logic           rb_done_valid,
   output logic [1:0]     rb_done_channel,
@@ -30,7 +33,10 @@ module csb_spill_reader
   output logic           m_axi_arvalid,
   input  logic           m_axi_arready,
   input  logic           r_valid,
+  // Read IDs are channel numbers, so bits 3:2 are not used
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]     r_id,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [255:0]   r_data,
   input  logic [1:0]     r_resp,
   input  logic           r_last,
@@ -173,7 +179,8 @@ module csb_spill_reader
   logic        word_last;
   logic        beat_end;
   logic [15:0] header_wc;
-  logic        header_error;
+  logic [5:0]  header_dt;
+  logic        header_overlong;
   logic        header_empty;
   logic        wr_last;
   logic [1:0]  wr_channel;
@@ -185,10 +192,12 @@ module csb_spill_reader
   assign r_payload = r_valid & (state[r_channel] == RB_DATA_WAIT) & ~rb_abort[r_channel];
   assign r_discard = r_valid & ~r_header & ~r_payload;
 
-  // A header longer than a slot is taken as a read error and its payload is not read
-  assign header_wc    = r_data[15:0];
-  assign header_error = r_bad | (header_wc > 16'(LINE_WORDS_MAX * 16));
-  assign header_empty = (header_wc == 16'd0);
+  // A read error can return any header, so a length beyond a slot is taken as 0
+  // and a short-packet data type is made long
+  assign header_overlong = (r_data[15:0] > 16'(LINE_WORDS_MAX * 16));
+  assign header_wc       = header_overlong ? 16'd0 : r_data[15:0];
+  assign header_dt       = {r_data[21], r_data[20] | ~r_data[21], r_data[19:16]};
+  assign header_empty    = (header_wc == 16'd0);
 
   assign word_free  = ~ls_wr_valid | ls_wr_ready;
   assign word_index = {beat[r_channel], half};
@@ -279,7 +288,7 @@ module csb_spill_reader
             if (r_valid && r_channel == 2'(c)) begin
               if (rb_abort[c]) begin
                 state[c] <= RB_IDLE;
-              end else if (header_error || header_empty) begin
+              end else if (header_empty) begin
                 state[c] <= RB_DONE;
               end else begin
                 state[c] <= RB_DATA_AR;
@@ -317,12 +326,12 @@ module csb_spill_reader
         error[c]        <= 1'b0;
       end
       if (r_header && r_channel == 2'(c)) begin
-        wc[c]         <= header_error ? 16'd0 : header_wc;
-        dt[c]         <= r_data[21:16];
+        wc[c]         <= header_wc;
+        dt[c]         <= header_dt;
         crc[c]        <= r_data[39:24];
-        error[c]      <= header_error;
-        beats_last[c] <= 7'((header_wc + 16'd31) >> 5) - 7'd1;
-        words_last[c] <= 8'((header_wc + 16'd15) >> 4) - 8'd1;
+        error[c]      <= r_bad;
+        beats_last[c] <= 7'((r_data[15:0] + 16'd31) >> 5) - 7'd1;
+        words_last[c] <= 8'((r_data[15:0] + 16'd15) >> 4) - 8'd1;
         beat[c]       <= '0;
       end
       if (r_payload && r_channel == 2'(c) && r_pop) begin

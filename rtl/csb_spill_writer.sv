@@ -43,7 +43,10 @@ module csb_spill_writer
   output logic                m_axi_wvalid,
   input  logic                m_axi_wready,
   input  logic                b_valid,
+  // Write IDs are camera numbers, so bits 3:2 are not used
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]          b_id,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [1:0]          b_resp,
 
   output logic                done_valid,
@@ -96,10 +99,11 @@ module csb_spill_writer
   logic [1:0] camera;
   logic       address_full;
 
+  // A line adds up to two bursts to its camera's outstanding count
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       candidate[c] = desc_valid[c] & ~end_pending[c]
-                   & ((desc_kind[c] != DESC_LINE) | ((outstanding[c] <= 4'd6) & ~address_full));
+                   & ((desc_kind[c] != DESC_LINE) | ((outstanding[c] <= 4'(MAX_WR_BURSTS - 2)) & ~address_full));
     end
   end
 
@@ -407,11 +411,12 @@ module csb_spill_writer
     end
   end
 
+  // The last flag is qualified by the valid flag, so it is known from reset on
   always_ff @(posedge clk) begin
     if (w_load) begin
       m_axi_wdata <= w_stage_data;
       m_axi_wstrb <= w_stage_strobe;
-      m_axi_wlast <= w_stage_last;
+      m_axi_wlast <= w_stage_valid & w_stage_last;
     end
   end
 
