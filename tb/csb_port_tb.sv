@@ -1036,7 +1036,7 @@ module csb_port_tb;
     start(0);
     start(1);
     wait_frames_seen(0, 2, 200000);
-    if (u_mem.rdelay_addr != -1) fail("replay_drop: the late read was never issued");
+    if (u_mem.rdelay_addr != -1) fail("replay_drop: the late read never reached the memory");
     u_mem.rerr_addr = longint'({24'h0, base + 40'(4 * 4 * 8192) + 40'(2 * 8192) + 40'h1000});
     wait_settled("replay_drop", 300000);
     if (u_mem.rerr_addr != -1) fail("replay_drop: the read error after FS was never injected");
