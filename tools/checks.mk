@@ -1,0 +1,141 @@
+# ----------------------------------------------------------------------------
+# checks.mk : scan shift, unknown-output and SLVT share checks
+# ----------------------------------------------------------------------------
+
+SIM_TOOL       ?= poppy
+OPENROAD       ?= openroad
+FLOW_DIR       ?= build/flow
+CHECKS_DIR     ?= build/checks
+CHECK_THREADS  ?= 4
+CHECK_SEED     ?= 1
+
+# Layout and netlist under test. The flow writes no netlist, so by default
+# one is written here from the layout.
+CHECK_DEF      ?= $(FLOW_DIR)/3_detail.def
+CHECK_NETLIST  ?= $(CHECKS_DIR)/netlist/csb_port.v
+RTL_FILES      ?= rtl/csb_pkg.sv $(filter-out rtl/csb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CHECK_RTL      ?= $(RTL_FILES)
+
+CELL_MODEL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS     = $(CHECKS_DIR)/cells/asap7_cells.v
+MACRO_MODELS    = $(sort $(wildcard models/fake*.sv))
+RTL_MODELS      = $(sort $(wildcard models/*.sv))
+SCAN_HEADER     = $(CHECKS_DIR)/scan_chains.svh
+CHECK_LOGS      = $(CHECKS_DIR)/logs
+
+CHECK_SIM = $(SIM_TOOL) sim --seed $(CHECK_SEED) --threads $(CHECK_THREADS) \
+            --build-threads $(CHECK_THREADS)
+CHECK_OR  = $(OPENROAD) -no_splash -threads $(CHECK_THREADS) -exit
+
+# The flow's own layout is brought up to date first
+CHECK_LAYOUT_DEPS = $(if $(filter $(FLOW_DIR)/3_detail.def,$(CHECK_DEF)),$(FLOW_DIR)/3_detail.odb)
+
+.PHONY: checks scan-check xcheck xcheck-rtl xcheck-netlist slvt-check FORCE
+
+checks: scan-check xcheck slvt-check
+
+# ----------------------------------------------------------------------------
+# Layout, netlist and cell models
+# ----------------------------------------------------------------------------
+
+# The stamp holds the layout's path and hash, so a new layout at the same
+# path, or another path, rebuilds what is made from it.
+$(CHECKS_DIR)/layout.stamp: $(CHECK_LAYOUT_DEPS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(CHECK_DEF) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $@ changed"; fi
+
+define write_netlist_tcl
+source flow/settings.tcl
+set layout $$::env(CHECK_DEF)
+if {[file extension $$layout] eq ".odb"} {
+  read_db $$layout
+} else {
+  read_lef $$tech_lef
+  foreach tag {L R SL} {
+    read_lef $$platform_dir/lef/asap7sc7p5t_28_$${tag}_1x_220121a.lef
+  }
+  foreach master $$macro_masters {
+    read_lef $$platform_dir/lef/$$master.lef
+  }
+  read_def $$layout
+}
+write_verilog $$::env(CHECK_NETLIST)
+endef
+export write_netlist_tcl
+
+$(CHECKS_DIR)/netlist/csb_port.v: $(CHECKS_DIR)/layout.stamp flow/settings.tcl
+	@mkdir -p $(@D) $(CHECK_LOGS)
+	printf '%s\n' "$$write_netlist_tcl" > $(@D)/write_netlist.tcl
+	CHECK_DEF=$(CHECK_DEF) CHECK_NETLIST=$@ $(CHECK_OR) $(@D)/write_netlist.tcl \
+	  > $(CHECK_LOGS)/write_netlist.log 2>&1 || { tail -20 $(CHECK_LOGS)/write_netlist.log; exit 1; }
+
+# A run-time copy of the kit's cell models for every Vt flavour. Each kit
+# file repeats the same primitives, which a compile takes only once.
+CELL_MODEL_FILES = $(addprefix $(CELL_MODEL_DIR)/asap7sc7p5t_, \
+                     AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v \
+                     SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
+
+$(CELL_MODELS): $(CELL_MODEL_FILES) $(CELL_MODEL_DIR)/empty.v
+	@mkdir -p $(@D)
+	awk '/^primitive/,/^endprimitive/' $(CELL_MODEL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v > $@.new
+	for tag in R L SL; do \
+	  awk '/^primitive/ {skip = 1} skip {if (/^endprimitive/) skip = 0; next} {print}' \
+	    $(CELL_MODEL_FILES) $(CELL_MODEL_DIR)/empty.v \
+	  | sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$$tag/g" >> $@.new; \
+	done
+	mv $@.new $@
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+$(SCAN_HEADER): scripts/scan_chains.tcl flow/settings.tcl $(CHECKS_DIR)/layout.stamp
+	@mkdir -p $(CHECK_LOGS)
+	rm -f $@
+	SCAN_LAYOUT=$(CHECK_DEF) SCAN_HEADER=$@ $(CHECK_OR) scripts/scan_chains.tcl \
+	  > $(CHECK_LOGS)/scan_chains.log 2>&1 || { grep -E 'scan chains|ERROR' $(CHECK_LOGS)/scan_chains.log; exit 1; }
+	grep 'scan chains:' $(CHECK_LOGS)/scan_chains.log
+
+scan-check: $(SCAN_HEADER) $(CELL_MODELS) $(CHECK_NETLIST) $(MACRO_MODELS) tb/csb_scan_tb.sv
+	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(CHECK_NETLIST) tb/csb_scan_tb.sv \
+	  > $(CHECKS_DIR)/scan.f
+	$(CHECK_SIM) -f $(CHECKS_DIR)/scan.f -I $(dir $(SCAN_HEADER)) --top csb_scan_tb -nospecify \
+	  > $(CHECK_LOGS)/scan_check.log 2>&1 || { tail -40 $(CHECK_LOGS)/scan_check.log; exit 1; }
+	grep -q '^BENCH PASS' $(CHECK_LOGS)/scan_check.log || { tail -40 $(CHECK_LOGS)/scan_check.log; exit 1; }
+	grep -E '^scan: chain|passed|^BENCH' $(CHECK_LOGS)/scan_check.log
+
+# ----------------------------------------------------------------------------
+# Unknown control outputs after reset
+# ----------------------------------------------------------------------------
+
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl: $(CHECK_RTL) $(RTL_MODELS) tb/csb_xcheck_tb.sv
+	@mkdir -p $(CHECK_LOGS)
+	printf '%s\n' $(CHECK_RTL) $(RTL_MODELS) tb/csb_xcheck_tb.sv > $(CHECKS_DIR)/xcheck_rtl.f
+	$(CHECK_SIM) -f $(CHECKS_DIR)/xcheck_rtl.f --top csb_xcheck_tb \
+	  > $(CHECK_LOGS)/xcheck_rtl.log 2>&1 || { tail -40 $(CHECK_LOGS)/xcheck_rtl.log; exit 1; }
+	grep -q '^BENCH PASS' $(CHECK_LOGS)/xcheck_rtl.log || { tail -40 $(CHECK_LOGS)/xcheck_rtl.log; exit 1; }
+	grep -E '^xcheck|^BENCH' $(CHECK_LOGS)/xcheck_rtl.log
+
+xcheck-netlist: $(CELL_MODELS) $(CHECK_NETLIST) $(MACRO_MODELS) tb/csb_xcheck_tb.sv
+	@mkdir -p $(CHECK_LOGS)
+	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(CHECK_NETLIST) tb/csb_xcheck_tb.sv \
+	  > $(CHECKS_DIR)/xcheck_netlist.f
+	$(CHECK_SIM) -f $(CHECKS_DIR)/xcheck_netlist.f --top csb_xcheck_tb -nospecify \
+	  > $(CHECK_LOGS)/xcheck_netlist.log 2>&1 || { tail -40 $(CHECK_LOGS)/xcheck_netlist.log; exit 1; }
+	grep -q '^BENCH PASS' $(CHECK_LOGS)/xcheck_netlist.log || { tail -40 $(CHECK_LOGS)/xcheck_netlist.log; exit 1; }
+	grep -E '^xcheck|^BENCH' $(CHECK_LOGS)/xcheck_netlist.log
+
+# ----------------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------------
+
+slvt-check: scripts/slvt_share.tcl flow/settings.tcl $(CHECKS_DIR)/layout.stamp
+	@mkdir -p $(CHECK_LOGS)
+	SLVT_LAYOUT=$(CHECK_DEF) $(CHECK_OR) scripts/slvt_share.tcl \
+	  > $(CHECK_LOGS)/slvt_share.log 2>&1; status=$$?; \
+	  grep -E 'slvt share|ERROR' $(CHECK_LOGS)/slvt_share.log; exit $$status
+
+FORCE:

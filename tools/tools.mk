@@ -1,0 +1,69 @@
+# ----------------------------------------------------------------------------
+# tools.mk : tool names and recipes for synthesis and equivalence
+# ----------------------------------------------------------------------------
+
+SYNTH_TOOL   = gatesyn
+LAYOUT_TOOL  = laypnr
+SIM_TOOL     = poppy
+EQUIV_TOOL   = eqcheck
+TOOL_THREADS = 4
+
+# RTL sources, package first
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := rtl/csb_pkg.sv $(filter-out rtl/csb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_DIR     = build/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/csb_port.v
+CONSTRAINTS   = constraints/func.sdc constraints/ports.tcl constraints/crossings.tcl
+
+$(SYNTH_NETLIST): tools/synth.tcl $(CONSTRAINTS) $(RTL_FILES)
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) \
+	  > $(SYNTH_DIR)/csb_port.log 2>&1 || { tail -30 $(SYNTH_DIR)/csb_port.log; exit 1; }
+	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/csb_port.log
+	cat $(SYNTH_DIR)/csb_port.summary.txt
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The stages of the last synthesis guide the proof, also of a netlist that
+# layout made from it; without them the scan netlist stayed undecided.
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_DIR     ?= build/eqcheck/synth
+EQUIV_STAGES   = $(if $(wildcard $(SYNTH_DIR)/stages),$(SYNTH_DIR)/stages,-)
+
+.PHONY: eqcheck
+eqcheck: $(EQUIV_NETLIST)
+	EQCHECK_THREADS=$(TOOL_THREADS) tools/eqcheck/run.sh $(EQUIV_NETLIST) $(EQUIV_DIR) \
+	  $(EQUIV_STAGES) $(RTL_FILES)
+
+# Placed netlist, scan included, written from the layout database
+PLACED_DB      ?= build/flow/3_detail.odb
+PLACED_DIR      = build/eqcheck/placed
+PLACED_NETLIST  = build/eqcheck/csb_port.placed.v
+
+$(PLACED_NETLIST): $(PLACED_DB) tools/eqcheck/write_netlist.tcl
+	mkdir -p $(dir $@)
+	EQUIV_DB=$(PLACED_DB) EQUIV_NETLIST=$@ $(LAYOUT_TOOL) -no_splash -exit \
+	  tools/eqcheck/write_netlist.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+
+.PHONY: eqcheck-placed
+eqcheck-placed: $(PLACED_NETLIST)
+	EQCHECK_THREADS=$(TOOL_THREADS) tools/eqcheck/run.sh $(PLACED_NETLIST) $(PLACED_DIR) \
+	  $(EQUIV_STAGES) $(RTL_FILES)
+
+# Tool-neutral names for the top-level Makefile
+.PHONY: equivalence equivalence-placed
+equivalence: eqcheck
+equivalence-placed: eqcheck-placed
