@@ -22,7 +22,7 @@ all: detail_place
 
 # The test command of the README: bench, flow to placement, equivalence of
 # the placed netlist, early sign-off of the placed DEF and the floorplan check.
-test ci: bench flow-check eqcheck-placed early
+test ci: bench flow-check equivalence-placed early
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(OUT)/bench
@@ -41,4 +41,4 @@ signoff:
 	$(SIGNOFF) run $(CONFIG) --out $(OUT)/csb_port
 
 clean:
-	rm -rf build/synth build/flow build/eqcheck build/signoff
+	rm -rf build/*/

@@ -6,7 +6,7 @@
 # Bit synchronizers
 # ----------------------------------------------------------------------------
 
-# First stages of the bit synchronizers; those of the reset pins stand apart
+# First stages of the bit synchronizers, without those of the reset pins
 set sync_inputs {}
 foreach pin [get_pins *first_stage*/D] {
   if {![string match u_rst_* [get_full_name $pin]]} {

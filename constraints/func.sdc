@@ -54,7 +54,7 @@ set core_arrival [at_mean_arrival clk_core]
 set_input_delay {*}$core_arrival -max 330 $camera_inputs
 set_input_delay {*}$core_arrival -min 0 $camera_inputs
 
-# Memory port: 420 ps on the base revision and 515 ps after the ECO.
+# Memory port, 420 ps on the base revision and 515 ps after the ECO
 if {[info exists ::AXI_DELAY_PS]} {
   set memory_budget $::AXI_DELAY_PS
 } elseif {[info exists ::env(AXI_DELAY_PS)]} {
@@ -67,9 +67,11 @@ set_input_delay {*}$core_arrival -min 0 $memory_inputs
 set_output_delay {*}$core_arrival -max $memory_budget $memory_outputs
 set_output_delay {*}$core_arrival -min 0 $memory_outputs
 
-# Reset and test ports of the core chains
+# Reset pin, bounded again below
 set_input_delay {*}$core_arrival -max 470 [get_ports rst_core_n]
 set_input_delay {*}$core_arrival -min 0 [get_ports rst_core_n]
+
+# Test ports of the core chains
 set_input_delay {*}$core_arrival -max 470 $core_test_inputs
 set_input_delay {*}$core_arrival -min 0 $core_test_inputs
 set_output_delay {*}$core_arrival -max 470 $core_test_outputs
@@ -87,9 +89,11 @@ set_input_delay {*}$link_arrival -min 0 $link_inputs
 set_output_delay {*}$link_arrival -max 1600 $link_outputs
 set_output_delay {*}$link_arrival -min 0 $link_outputs
 
-# Reset and test ports of the link chains
+# Reset pin, bounded again below
 set_input_delay {*}$link_arrival -max 470 [get_ports rst_link_n]
 set_input_delay {*}$link_arrival -min 0 [get_ports rst_link_n]
+
+# Test ports of the link chains
 set_input_delay {*}$link_arrival -max 470 $link_test_inputs
 set_input_delay {*}$link_arrival -min 0 $link_test_inputs
 set_output_delay {*}$link_arrival -max 470 $link_test_outputs

@@ -403,8 +403,10 @@ module csb_config
         REG_FRAME_TIME: read_value = {4'h0, cfg_frame_time[camera]};
         REG_REGWEN:     read_value = {31'h0, ~replaying[camera]};
         default: begin
-          if (camera_ro & (counter_index < COUNTERS[3:0])) begin
-            read_value = counter[camera][counter_index];
+          for (int n = 0; n < COUNTERS; n++) begin
+            if (camera_ro & (counter_index == 4'(n))) begin
+              read_value = counter[camera][n];
+            end
           end
         end
       endcase

@@ -19,6 +19,6 @@ module csb_reset_sync (
   end
 
   // Scan shift takes the reset straight from its port
-  assign rst = test_mode ? ~rst_n : ~second_stage;
+  assign rst = (test_mode & ~rst_n) | (~test_mode & ~second_stage);
 
 endmodule

@@ -49,6 +49,20 @@ stage  = "layout"
 reason = "scan flip-flops replace the plain ones after the floorplan, and the chains are stitched by location after global placement"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["m_axi_bid[2]", "m_axi_bid[3]", "m_axi_rid[2]", "m_axi_rid[3]"]
+reason = "the port sends the IDs 0 to 3 only, so the two upper bits of a returned ID carry nothing"
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_awsize", "m_axi_awburst", "m_axi_arsize", "m_axi_arburst"]
+reason = "every burst moves 32-byte beats as INCR, so burst size and type are fixed"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 
