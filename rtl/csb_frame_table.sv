@@ -72,9 +72,11 @@ module csb_frame_table
   logic [3:0][4:0]           capture_ptr;
   logic [3:0][4:0]           replay_ptr;
   logic [3:0][4:0]           claim_ptr;
+  logic [3:0][4:0]           claim_target;
   buffer_state_t [3:0]       claim_state;
 
-  // A ring shrunk below the capture pointer restarts at buffer 0
+  // A ring shrunk below the capture pointer restarts at buffer 0. The claimed buffer is
+  // registered with its state, so a BUF_COUNT write cannot pair a buffer with the state of another.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       claim_ptr[c] = ({1'b0, capture_ptr[c]} >= cfg_buf_count[c]) ? 5'd0 : capture_ptr[c];
@@ -83,12 +85,14 @@ module csb_frame_table
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      claim_state <= '0;
-      head_ready  <= '0;
+      claim_target <= '0;
+      claim_state  <= '0;
+      head_ready   <= '0;
     end else begin
       for (int c = 0; c < 4; c++) begin
-        claim_state[c] <= buffer_state[c][claim_ptr[c]];
-        head_ready[c]  <= (buffer_state[c][replay_ptr[c]] == BUF_COMPLETE);
+        claim_target[c] <= claim_ptr[c];
+        claim_state[c]  <= buffer_state[c][claim_ptr[c]];
+        head_ready[c]   <= (buffer_state[c][replay_ptr[c]] == BUF_COMPLETE);
       end
     end
   end
@@ -245,13 +249,13 @@ module csb_frame_table
             op_state  <= OP_TAKE_READ;
           end else if (claim_any) begin
             op_camera      <= claim_index;
-            op_buffer      <= claim_ptr[claim_index];
+            op_buffer      <= claim_target[claim_index];
             op_frame_num   <= claim_frame_num[claim_index];
             op_vc          <= cfg_out_vc[claim_index];
             claim_priority <= {claim_pick[2:0], claim_pick[3]};
             if (claim_state[claim_index] == BUF_FREE) begin
               base_step   <= 3'd0;
-              base_bits   <= claim_ptr[claim_index];
+              base_bits   <= claim_target[claim_index];
               base_addend <= {5'd0, cfg_buf_lines[claim_index]};
               base_sum    <= cfg_ring_base[claim_index];
               op_state    <= OP_BASE;

@@ -92,7 +92,6 @@ module csb_repacer_channel (
   logic [15:0] sent_number;
   logic        drop_on_take;
   logic        late;
-  logic [1:0]  abort_age;
   logic        first_ready;
   logic        start_ok;
   logic        next_ready;
@@ -161,7 +160,6 @@ module csb_repacer_channel (
       drop_on_take   <= 1'b0;
       late           <= 1'b0;
       line_timer     <= '0;
-      abort_age      <= '0;
       ev_frame_sent  <= 1'b0;
       ev_replay_drop <= 1'b0;
       ev_late_line   <= 1'b0;
@@ -202,6 +200,7 @@ module csb_repacer_channel (
           end
         end
 
+        // A taken frame is abandoned at STOP and at a link reset
         FRAME_TAKING: begin
           if (frame_due || xrst) begin
             drop_on_take <= 1'b1;
@@ -213,13 +212,13 @@ module csb_repacer_channel (
             prefetch_line <= '0;
             send_line     <= '0;
             drop_on_take  <= 1'b0;
-            frame_state   <= (drop_on_take || frame_due || xrst) ? FRAME_DROP : FRAME_LOADED;
+            frame_state   <= (drop_on_take || frame_due || xrst || stopping) ? FRAME_DROP : FRAME_LOADED;
           end
         end
 
         // A read error before FS drops the frame without waiting for its due time
         FRAME_LOADED: begin
-          if (xrst || read_error) begin
+          if (xrst || stopping || read_error) begin
             frame_state <= FRAME_DROP;
           end else if (frame_due) begin
             if (start_ok) begin
@@ -287,11 +286,7 @@ module csb_repacer_channel (
         // Slots and the buffer are freed only after every read of the frame has ended
         default: begin
           rb_abort <= 1'b1;
-          if (!rb_abort) begin
-            abort_age <= '0;
-          end else if (abort_age != 2'd3) begin
-            abort_age <= abort_age + 2'd1;
-          end else if (rb_idle) begin
+          if (rb_abort && rb_idle) begin
             release_buffer <= 1'b1;
             ev_replay_drop <= 1'b1;
             frame_state    <= FRAME_NONE;

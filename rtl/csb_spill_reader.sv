@@ -244,6 +244,14 @@ module csb_spill_reader
   logic [3:0] done_pick;
   logic [1:0] done_index;
   logic       done_any;
+  logic [3:0] accept_here;
+
+  // Idle stays low in the cycle after a request is taken
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      accept_here[c] = request_accept & (rb_req_channel == 2'(c));
+    end
+  end
 
   always_comb begin
     done_pick  = '0;
@@ -268,10 +276,10 @@ module csb_spill_reader
       rb_done_valid <= done_any;
       for (int c = 0; c < 4; c++) begin
         ev_axi_error[c] <= r_valid & (r_channel == 2'(c)) & r_bad & r_pop;
-        rb_idle[c]      <= (state[c] == RB_IDLE) & ~(ls_wr_valid & (wr_channel == 2'(c)));
+        rb_idle[c]      <= (state[c] == RB_IDLE) & ~accept_here[c] & ~(ls_wr_valid & (wr_channel == 2'(c)));
         case (state[c])
           RB_IDLE: begin
-            if (request_accept && rb_req_channel == 2'(c)) begin
+            if (accept_here[c]) begin
               state[c] <= RB_HEADER_AR;
             end
           end
@@ -320,7 +328,7 @@ module csb_spill_reader
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
-      if (request_accept && rb_req_channel == 2'(c)) begin
+      if (accept_here[c]) begin
         line_address[c] <= rb_req_base[39:13] + {11'd0, rb_req_line};
         slot[c]         <= rb_req_slot;
         error[c]        <= 1'b0;
