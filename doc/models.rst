@@ -169,16 +169,19 @@ is stated in the specification.
    and not yet issued, an AXI read in flight, slot writes still to be granted, or an
    ``rb_done`` not yet taken by the re-pacer. While ``rb_abort`` is high the re-pacer ignores
    ``rb_done``. In any other state without a frame, ``rb_done`` is an error.
-5. ``rb_idle`` is a register loaded from the spill mover's next state. A request accepted on
-   the edge at which ``rb_abort`` rises therefore keeps ``rb_idle`` low in the following cycle.
+5. ``rb_idle`` is a register that is low whenever a request of the channel is taken on the
+   same edge. A request accepted on the edge at which ``rb_abort`` rises therefore keeps
+   ``rb_idle`` low in the following cycle.
 6. Spill accepts no ``rb_req`` while ``rb_abort`` is high, and the re-pacer withdraws
    ``rb_req_valid`` when it raises ``rb_abort``. A request accepted on that same edge is
    completed and its data discarded.
 7. A link reset alone abandons only a frame whose FS has been sent. It does not clear the
    re-pacer's channel registers directly, because the frame table, spill and the AXI port are
-   not reset with it. It starts the abort sequence of rules 3 to 6 instead. A taken frame
-   whose FS has not been sent is kept, frame numbers are kept, and an FS that falls due during
-   the link reset drops its frame.
+   not reset with it. It starts the abort sequence of rules 3 to 6 instead. In the model a
+   taken frame whose FS has not been sent is kept, frame numbers are kept, and an FS that falls
+   due during the link reset drops its frame. The specification (section 5.6) abandons that
+   taken frame as well, through the same abort sequence, and the RTL follows the
+   specification. The model does not check that variant.
 8. The frame table holds a claim unanswered while the entry at the camera's capture pointer is
    still capturing, that is while the previous frame's ``done`` has not arrived. It answers
    ok when that entry is free and fail when it is complete or replaying. A camera therefore
