@@ -12,7 +12,7 @@ include flow/flow.mk
 include tools/checks.mk
 -include murphi/model.mk
 
-.PHONY: all test ci bench mutants early signoff clean
+.PHONY: all test ci verify bench mutants early signoff clean
 
 all: detail_place
 
@@ -20,9 +20,12 @@ all: detail_place
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The test command of the README: bench, flow to placement, equivalence of
-# the placed netlist, early sign-off of the placed DEF and the floorplan check.
-test ci: bench flow-check equivalence-placed early
+# The test command of the README: bench and mutants, flow to placement, the
+# floorplan check, equivalence of the placed netlist and early sign-off.
+test ci: verify flow-check equivalence-placed early
+
+verify:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(OUT)/verify
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(OUT)/bench
