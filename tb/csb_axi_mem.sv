@@ -55,6 +55,17 @@ module csb_axi_mem (
   longint      rerr_addr   = -1;
   longint      rdelay_addr = -1;    // one-shot extra read latency
   int          rdelay_cycles = 0;
+  int          berr_every  = 0;     // SLVERR on every Nth write burst
+  int          rerr_every  = 0;     // SLVERR on every Nth read burst
+  bit          aw_block    = 0;     // AWREADY held low
+  longint      rhold_addr  [4];     // per ID: the read of this address returns at rhold_cycle
+  longint      rhold_cycle [4];
+  longint      bhold_addr  [4];     // per ID: the response of this burst waits for bhold_cycle
+  longint      bhold_cycle [4];
+  longint      writes_done  = 0;
+  longint      reads_done   = 0;
+  longint      writes_failed = 0;
+  longint      reads_failed  = 0;
   int          max_wr_outstanding = 0;
   longint      overlap_cycles = 0;   // cycles with a W beat waiting and a read burst open
 
@@ -167,6 +178,10 @@ module csb_axi_mem (
   initial begin
     rng = 32'hC0FF_EE11 ^ (32'(seed) * 32'h85EB_CA6B);
     if (rng == 0) rng = 1;
+    for (int i = 0; i < 4; i++) begin
+      rhold_addr[i] = -1;
+      bhold_addr[i] = -1;
+    end
     awready_q = 0;
     wready_q  = 0;
     arready_q = 0;
@@ -218,8 +233,15 @@ module csb_axi_mem (
         resp = 2'b10;
         berr_addr = -1;
       end
+      writes_done++;
+      if (berr_every > 0 && writes_done % berr_every == 0) resp = 2'b10;
+      if (resp != 2'b00) writes_failed++;
       b_resp[aw_id[0]].push_back(resp);
-      b_time[aw_id[0]].push_back(cycle + latency());
+      if (aw_id[0] < 4 && longint'(aw_addr[0]) == bhold_addr[aw_id[0]]) begin
+        b_time[aw_id[0]].push_back((bhold_cycle[aw_id[0]] > cycle) ? bhold_cycle[aw_id[0]] : cycle + 1);
+        bhold_addr[aw_id[0]] = -1;
+      end
+      else b_time[aw_id[0]].push_back(cycle + latency());
       b_seq[aw_id[0]].push_back(seq++);
       void'(aw_id.pop_front());
       void'(aw_addr.pop_front());
@@ -304,15 +326,22 @@ module csb_axi_mem (
       resp = 2'b10;
       rerr_addr = -1;
     end
+    reads_done++;
+    if (rerr_every > 0 && reads_done % rerr_every == 0) resp = 2'b10;
+    if (resp != 2'b00) reads_failed++;
     extra = 0;
     if (longint'(addr) == rdelay_addr) begin
       extra = longint'(rdelay_cycles);
       rdelay_addr = -1;
     end
+    if (id < 4 && longint'(addr) == rhold_addr[id]) begin
+      extra = (rhold_cycle[id] > cycle) ? rhold_cycle[id] - cycle : 0;
+      rhold_addr[id] = -1;
+    end
     r_addr[id].push_back(addr);
     r_len[id].push_back(len);
     r_resp[id].push_back(resp);
-    r_time[id].push_back(cycle + latency() + extra);
+    r_time[id].push_back(cycle + (extra > 0 ? extra : latency()));
     r_seq[id].push_back(seq++);
   endfunction
 
@@ -419,8 +448,8 @@ module csb_axi_mem (
 
       // Read data
       if (rvalid_q && rready) begin
+        if (r_resp[r_cur_id][0] != 2'b00) model::sb_rresp_error(r_cur_id);
         if (r_beat == int'(r_len[r_cur_id][0])) begin
-          if (r_resp[r_cur_id][0] != 2'b00) model::sb_rresp_error(r_cur_id);
           if (r_addr[r_cur_id][0][12:0] == 13'h1000) rd_header_done[r_cur_id] = 1;
           rd_busy[r_cur_id] = 0;
           void'(r_addr[r_cur_id].pop_front());
@@ -454,7 +483,7 @@ module csb_axi_mem (
         else rvalid_q <= 0;
       end
 
-      awready_q <= chance(ready_pct);
+      awready_q <= chance(ready_pct) && !aw_block;
       wready_q  <= chance(ready_pct);
       arready_q <= chance(ready_pct);
     end

@@ -691,6 +691,15 @@ module csb_port_tb;
     model::fb_line(6'h2B, 4100);
     model::fb_line(6'h2B, 100);
     void'(model::fb_send(1, 1, EXP_DROP, 1500));
+
+    // An FS inside a frame drops that frame and the one it starts, a lone FE is ignored
+    model::fb_begin();
+    for (int k = 0; k < 2; k++) model::fb_line(6'h2B, 150);
+    fb_no_fe = 1;
+    void'(model::fb_send(1, 1, EXP_DROP, 60));
+    void'(model::send_frame(1, 1, 2, 150, EXP_DROP, 300));
+    model::cam_lone_fe(1, 2'd1);
+    model::cam_gap(1, 1500);
     void'(model::send_frame(1, 1, 3, 333, EXP_CAPTURE, 1500));
 
     void'(model::send_frame(2, 2, 6, 128, EXP_DROP, 1500));
@@ -719,7 +728,7 @@ module csb_port_tb;
     for (int c = 0; c < 4; c++) check_counters(c);
     cfg_expect(cam_addr(0, R_CNT0 + C_CRC), 1);
     cfg_expect(cam_addr(0, R_CNT0 + C_CAPDROP), 2);
-    cfg_expect(cam_addr(1, R_CNT0 + C_CAPDROP), 2);
+    cfg_expect(cam_addr(1, R_CNT0 + C_CAPDROP), 4);
     cfg_expect(cam_addr(2, R_CNT0 + C_CAPDROP), 2);
     cfg_expect(cam_addr(2, R_CNT0 + C_AXIERR), 1);
     cfg_expect(cam_addr(3, R_CNT0 + C_SENT), 3);
@@ -753,6 +762,54 @@ module csb_port_tb;
     wait_settled("crc_drop short lines", 200000);
     model::check_capture_outcomes("crc_drop short lines");
     for (int c = 0; c < 4; c++) cfg_check(cam_addr(c, R_CNT0 + C_CAPDROP));
+
+    // Camera 3 gets long frames and a short line time for the cases below
+    stop(3);
+    core_cycles(3000);
+    m_replaying[3] = 0;
+    cfg_check(cam_addr(3, R_REGWEN));
+    cfg_write(cam_addr(3, R_LINES), 40);
+    cfg_write(cam_addr(3, R_LTIME), 320);
+    cfg_write(cam_addr(3, R_FTIME), 15000);
+    start(3);
+    late_lines_zero = 0;
+
+    // Descriptor queue full: AW held while a frame brings more lines than the queue holds
+    u_mem.aw_block = 1;
+    cam_pct[3] = 100;
+    model::fb_begin();
+    for (int k = 0; k < 30; k++) model::fb_line(6'h2B, 8 + 4 * (k % 3));
+    f = model::fb_send(3, 3, EXP_DROP, 200);
+    wait_cams_idle();
+    core_cycles(300);
+    u_mem.aw_block = 0;
+    wait_settled("crc_drop queue full", 100000);
+    cfg_expect(cam_addr(3, R_CNT0 + C_CAPDROP), 1);
+
+    // Two frames queued behind a held AW channel, the second FS while the first frame's
+    // end waits in the queue
+    u_mem.aw_block = 1;
+    cam_pct[3] = 70;
+    void'(model::send_frame(3, 3, 3, 40, EXP_CAPTURE, 0));
+    void'(model::send_frame(3, 3, 3, 56, EXP_CAPTURE, 0));
+    wait_cams_idle();
+    core_cycles(400);
+    u_mem.aw_block = 0;
+
+    // Short lines after longer ones at every gap from 0 to 19 cycles, so that some
+    // start in the cycle of the previous line's word release
+    cam_pct[3] = 100;
+    model::fb_begin();
+    for (int k = 0; k < 20; k++) begin
+      model::fb_line(6'h2B, 64 + 16 * (k % 4));
+      fb_gap[2 * k] = k;
+      model::fb_line(6'h12, 16);
+    end
+    void'(model::fb_send(3, 3, EXP_CAPTURE, 100));
+    wait_settled("crc_drop sweeps", 200000);
+    model::check_capture_outcomes("crc_drop sweeps");
+    check_counters(3);
+    cfg_expect(cam_addr(3, R_CNT0 + C_CAPDROP), 1);
   endtask
 
   // Random READY and VALID stalls on every AXI channel
@@ -764,6 +821,9 @@ module csb_port_tb;
     u_mem.reorder     = 1;
     u_mem.latency_min = 1;
     u_mem.latency_max = 40;
+    u_mem.berr_every  = 11;
+    u_mem.rerr_every  = 9;
+    allow_replay_drop = 1;
     sizes = '{1, 31, 4096, 33, 0, 1000, 4095, 64, 32, 2047};
     for (int c = 0; c < 4; c++) setup_camera(c, 1, c, c, 8, 8, 4800, 24000);
     for (int c = 0; c < 4; c++) start(c);
@@ -779,10 +839,23 @@ module csb_port_tb;
     wait_settled("axi_stalls", 500000);
     for (int c = 0; c < 4; c++) check_accounting(c);
     model::check_capture_outcomes("axi_stalls");
+    for (int c = 0; c < 4; c++) check_counters(c);
+    if (u_mem.writes_failed == 0 || u_mem.reads_failed == 0)
+      fail($sformatf("axi_stalls: %0d write and %0d read error responses", u_mem.writes_failed,
+                     u_mem.reads_failed));
+
+    // Error responses stop, and every camera captures and replays again
+    u_mem.berr_every = 0;
+    u_mem.rerr_every = 0;
     for (int c = 0; c < 4; c++) begin
-      check_counters(c);
-      cfg_expect(cam_addr(c, R_CNT0 + C_SENT), 2);
+      model::fb_begin();
+      for (int k = 0; k < 3; k++) model::fb_line(6'h2B, sizes[(c + k) % 10]);
+      void'(model::fb_send(c, 2'(c), EXP_CAPTURE, 2500));
     end
+    wait_settled("axi_stalls after errors", 300000);
+    for (int c = 0; c < 4; c++) check_accounting(c);
+    model::check_capture_outcomes("axi_stalls after errors");
+    for (int c = 0; c < 4; c++) check_counters(c);
     $display("axi_stalls: at most %0d write bursts outstanding on one ID", u_mem.max_wr_outstanding);
   endtask
 
@@ -902,6 +975,25 @@ module csb_port_tb;
     cfg_expect(A_ERR, {8'h04, cam_addr(1, R_COUNT), 8'h3F});
     cfg_expect(cam_addr(1, R_COUNT), 11);
     clear_error();
+
+    // Only bits 5:0 of BUF_COUNT are checked and kept
+    cfg_write(cam_addr(1, R_COUNT), 32'hFFFF_FF45);
+    cfg_expect(cam_addr(1, R_COUNT), 5);
+    cfg_write(cam_addr(2, R_COUNT), 32'h0000_0160);
+    cfg_expect(cam_addr(2, R_COUNT), 32);
+    check_error(8'h00);
+    cfg_write(cam_addr(1, R_COUNT), 32'h0000_00C0);
+    cfg_expect(A_ERR, {8'h04, cam_addr(1, R_COUNT), 8'hC0});
+    cfg_expect(cam_addr(1, R_COUNT), 5);
+    clear_error();
+    cfg_write(cam_addr(1, R_COUNT), 32'h0001_0061);
+    cfg_expect(A_ERR, {8'h04, cam_addr(1, R_COUNT), 8'h61});
+    cfg_write(A_GCMD, 32'hABCD_EF16);
+    cfg_expect(A_ERR, 32'h0);
+    cfg_write(cam_addr(1, R_COUNT), 11);
+    cfg_write(cam_addr(2, R_COUNT), 21);
+    cfg_check(cam_addr(1, R_COUNT));
+    cfg_check(cam_addr(2, R_COUNT));
 
     // Bad configuration packets and packets of other types
     model::push_write(cam_addr(0, R_LTIME), 32'h5555, 0, 1);
@@ -1053,6 +1145,66 @@ module csb_port_tb;
     wait_settled("replay_drop after", 200000);
     for (int c = 0; c < 4; c++) check_accounting(c);
     cfg_expect(cam_addr(0, R_CNT0 + C_SENT), 6);
+
+    // Due-time sweeps: channel 0 holds each frame's last write response and channel 1 the
+    // read of line 1, to a later cycle around the FS due time on every frame
+    for (int c = 0; c < 2; c++) stop(c);
+    core_cycles(3000);
+    for (int c = 0; c < 2; c++) begin
+      m_replaying[c] = 0;
+      cfg_check(cam_addr(c, R_REGWEN));
+      cfg_write(cam_addr(c, R_LTIME), 300);
+      cfg_write(cam_addr(c, R_FTIME), 1600);
+    end
+    for (int c = 0; c < 2; c++) void'(model::send_frame(c, 2'(c), 2, 64, EXP_CAPTURE, 0));
+    wait_cams_idle();
+    core_cycles(600);
+    for (int c = 0; c < 2; c++) start(c);
+    fork
+      due_sweep(0, 1, -100, 3, 36);
+      due_sweep(1, 0, -90, 3, 36);
+    join
+    wait_settled("replay_drop sweeps", 200000);
+    for (int c = 0; c < 2; c++) begin
+      check_accounting(c);
+      check_counters(c);
+    end
+    model::check_capture_outcomes("replay_drop sweeps");
+  endtask
+
+  // One frame per FS due time, whose last write response (hold_write) or line 1 read is
+  // held to the next due time plus an offset that grows by step on every frame
+  task automatic due_sweep(input int c, input bit hold_write, input int first, input int step,
+                           input int count);
+    longint due;
+    longint limit;
+    longint target;
+    realtime seen;
+    logic [39:0] addr;
+    longint pitch;
+    seen = rp_fs_time[c];
+    while (rp_fs_time[c] == seen) @(posedge clk_core);
+    due = u_mem.cycle;
+    for (int i = 0; i < count; i++) begin
+      pitch  = longint'(m_lines[c][15:0]) * 8192;
+      addr   = ring_base(c) + 40'(longint'(ring_ptr[c]) * pitch) + 40'h2000;
+      target = due + longint'(m_ftime[c]) + longint'(first + step * i);
+      if (hold_write) begin
+        u_mem.bhold_addr[c]  = longint'({24'h0, addr + 40'h1000});
+        u_mem.bhold_cycle[c] = target;
+      end
+      else begin
+        u_mem.rhold_addr[c]  = longint'({24'h0, addr});
+        u_mem.rhold_cycle[c] = target;
+      end
+      void'(model::send_frame(c, 2'(c), 2, 64, EXP_CAPTURE, 0));
+      seen  = rp_fs_time[c];
+      limit = due + longint'(m_ftime[c]) + longint'(m_ftime[c] / 4);
+      while (rp_fs_time[c] == seen && u_mem.cycle < limit) @(posedge clk_core);
+      due = (rp_fs_time[c] != seen) ? u_mem.cycle : due + longint'(m_ftime[c]);
+    end
+    u_mem.bhold_addr[c] = -1;
+    u_mem.rhold_addr[c] = -1;
   endtask
 
   // Four channels replaying at once
@@ -1066,9 +1218,16 @@ module csb_port_tb;
     pace_check = 1;
     late_lines_zero = 1;
     for (int c = 0; c < 4; c++) start(c);
-    for (int i = 0; i < 3; i++)
-      for (int c = 0; c < 4; c++) void'(model::send_frame(c, 2'(3 - c), 2, 1024 + 512 * i, EXP_CAPTURE,
-                                                   2500));
+    for (int i = 0; i < 3; i++) begin
+      for (int c = 0; c < 4; c++) begin
+        model::fb_begin();
+        model::fb_line(6'h2B, 1024 + 512 * i);
+        model::fb_line(6'h12, 16);
+        model::fb_line(6'h2C, 32 + 16 * c);
+        model::fb_line(6'h2D, 48 * (i + 1));
+        void'(model::fb_send(c, 2'(3 - c), EXP_CAPTURE, 2500));
+      end
+    end
     wait_settled("four_channels", 300000);
     for (int c = 0; c < 4; c++) check_accounting(c);
     model::check_capture_outcomes("four_channels");
@@ -1076,6 +1235,43 @@ module csb_port_tb;
       check_counters(c);
       cfg_expect(cam_addr(c, R_CNT0 + C_SENT), 4);
     end
+    claim_flood();
+  endtask
+
+  // Three cameras keep the frame table busy with claims while camera 0 starts a frame
+  // of more lines than its descriptor queue holds, so its claim must be served among them
+  task automatic claim_flood();
+    int f;
+    int n;
+    stop(0);
+    core_cycles(3000);
+    m_replaying[0] = 0;
+    cfg_check(cam_addr(0, R_REGWEN));
+    cfg_write(cam_addr(0, R_LINES), 32);
+    cfg_check(cam_addr(0, R_LINES));
+    for (int c = 1; c < 4; c++) begin
+      cam_pct[c] = 100;
+      for (int i = 0; i < 60; i++) begin
+        model::fb_begin();
+        fb_no_ls = 1;
+        model::fb_line(6'h2B, 4);
+        void'(model::fb_send(c, 2'(3 - c), EXP_MAY, 0));
+      end
+    end
+    cam_pct[0] = 50;
+    model::cam_gap(0, 60);
+    model::fb_begin();
+    fb_no_ls = 1;
+    for (int k = 0; k < 24; k++) model::fb_line(6'h2B, 8);
+    f = model::fb_send(0, 2'd3, EXP_CAPTURE, 0);
+    wait_cams_idle();
+    n = 0;
+    while (!fr_complete[f] && n < 20000) begin
+      @(posedge clk_core);
+      n++;
+    end
+    if (!fr_complete[f]) fail("claim flood: camera 0's frame was not captured");
+    cfg_expect(cam_addr(0, R_CNT0 + C_CAPDROP), 0);
   endtask
 
   // Traffic on all ports with streaming cameras and replay
@@ -1191,6 +1387,19 @@ module csb_port_tb;
     power_on();
     start_traffic(7, 1200);
     allow_replay_drop = 1;
+
+    // A link reset while a read of a started frame is held in the memory; its late beats
+    // must not reach the next frame, which replays into the same slots
+    u_mem.rdelay_addr   = longint'({24'h0, ring_of(1) + 40'(1 * 4 * 8192) + 40'(2 * 8192)});
+    u_mem.rdelay_cycles = 3000;
+    n = 0;
+    while (u_mem.rdelay_addr != -1 && n < 80000) begin
+      @(posedge clk_core);
+      n++;
+    end
+    if (u_mem.rdelay_addr != -1) fail("reset_link: the held read never reached the memory");
+    core_cycles(100);
+    reset_link();
     for (int r = 0; r < 4; r++) begin
       n = 0;
       while (!(rp_state[r] == 2 && link_tx_valid) && n < 20000) begin

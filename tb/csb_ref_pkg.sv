@@ -251,6 +251,7 @@ package csb_ref_pkg;
   logic [31:0] fb_fs_mask;
   logic [31:0] fb_fe_mask;
   bit          fb_no_ls;
+  bit          fb_no_fe;
 
   // Camera word queues for the drivers
   typedef struct packed {
@@ -272,6 +273,7 @@ package csb_ref_pkg;
   realtime   cam_last  [4];
   bit        cam_count_on = 0;
   int        cam_frames [4][$];
+  int        cam_open [4] = '{-1, -1, -1, -1};   // frame entered and not yet ended
 
   // Core reset state seen by the camera side
   bit        core_in_reset = 1;
@@ -367,7 +369,7 @@ package csb_ref_pkg;
       int c;
       int r;
       if (addr == A_GCMD) begin
-        if (data[5:0] == CMD_CLEAR_ERR && data[31:6] == 0) begin
+        if (data[5:0] == CMD_CLEAR_ERR) begin
           m_err = 32'h0;
           m_err_info_any = 0;
         end
@@ -396,7 +398,7 @@ package csb_ref_pkg;
             R_RING_HI: m_ring_hi[c] = {24'h0, data[7:0]};
             R_LINES:   m_lines[c]   = {16'h0, data[15:0]};
             R_COUNT: begin
-              if (data == 0 || data > 32) set_err(8'h04, {addr, data[7:0]});
+              if (data[5:0] == 0 || data[5:0] > 32) set_err(8'h04, {addr, data[7:0]});
               else m_count[c] = {26'h0, data[5:0]};
             end
             R_LTIME:   m_ltime[c]   = {8'h0, data[23:0]};
@@ -406,8 +408,7 @@ package csb_ref_pkg;
           return;
         end
         if (r == R_CMD) begin
-          if (data[31:6] != 0) set_err(8'h01, {addr, data[7:0]});
-          else if (data[5:0] == CMD_START) begin
+          if (data[5:0] == CMD_START) begin
             if (!m_replaying[c]) begin
               m_replaying[c]  = 1;
               m_start_time[c] = $realtime;
@@ -483,6 +484,7 @@ package csb_ref_pkg;
       fb_fs_mask = 0;
       fb_fe_mask = 0;
       fb_no_ls = 0;
+      fb_no_fe = 0;
     endfunction
 
     static function automatic void fb_line(input logic [5:0] dt, input int wc);
@@ -642,7 +644,7 @@ package csb_ref_pkg;
         if (popcount32(fb_fe_mask) >= 2) begin fr_n_eccerr[f]++; good = 0; end
       end
       hdr = make_header(vc, DT_FE, 16'(cam_fnum[c])) ^ fb_fe_mask;
-      push_word(c, hdr, 1, 0, 0, 1, f);
+      if (!fb_no_fe) push_word(c, hdr, 1, 0, 0, 1, f);
       cam_gap(c, gap_after);
 
       // A bad LE leaves its own line free to be written before the drop
@@ -678,11 +680,28 @@ package csb_ref_pkg;
       end
       if (fr_fs_fix[f]) tot[c][C_ECCCOR]++;
       fr_entered[f] = 1;
+
+      // An FS inside a frame drops that frame and the one it starts
+      if (cam_open[c] >= 0) begin
+        fr_good[cam_open[c]] = 0;
+        fr_good[f] = 0;
+        fr_drop_at[f] = 0;
+        cam_fe(cam_open[c]);
+        cam_open[c] = -1;
+        return;
+      end
+      cam_open[c] = f;
+    endfunction
+
+    // FE header outside any frame
+    static function automatic void cam_lone_fe(input int c, input logic [1:0] vc);
+      push_word(c, make_header(vc, DT_FE, 16'h0), 1, 0, 0, 0, 0);
     endfunction
 
     static function automatic void cam_fe(input int f);
       int c;
       c = fr_camera[f];
+      if (cam_open[c] == f) cam_open[c] = -1;
       fr_fe_sent[f] = 1;
       fr_fe_time[f] = $realtime;
       if (!fr_entered[f] || fr_dead[f]) return;
@@ -1128,6 +1147,7 @@ package csb_ref_pkg;
           if (!fr_replayed[g]) fr_dead[g] = 1;
         end
         cap_pos[c]       = -1;
+        cam_open[c]      = -1;
         cap_search[c]    = cam_frames[c].size();
         cap_next_line[c] = 0;
         cap_next_hdr[c]  = 0;
@@ -1179,6 +1199,7 @@ package csb_ref_pkg;
         int e;
         e = fr_expect[f];
         if (e == EXP_AUTO) e = (fr_good[f] && !fr_dead[f] && fr_entered[f]) ? EXP_CAPTURE : EXP_DROP;
+        if (fr_b_error[f]) e = EXP_DROP;
         if (fr_dead[f] && !fr_complete[f] && e != EXP_DROP) continue;
         if (e == EXP_CAPTURE && !fr_complete[f] && !fr_dead[f])
           fail($sformatf("%s: camera %0d frame %0d (%0d lines) was not captured, %0d lines written",

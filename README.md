@@ -53,7 +53,7 @@ after the port changes; the items in signoff/pending.
 
 The test command, which CI runs, is
 
-    make -j3 test
+    make -j3 --output-sync=target test
 
 It runs the sign-off command's lock, design, bench and mutant checks, the
 flow through detailed placement, the floorplan check, the equivalence check
