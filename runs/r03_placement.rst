@@ -51,7 +51,24 @@ capture units' byte counters, both logic depth. The timing report reads
    u_cap1.bytes_total[20]      slack  +44.06 ps
    u_cap0.bytes_total[21]      slack  +47.04 ps
 
-4. Weaknesses found
+4. Memory-port paths
+====================
+
+``scripts/port_paths.tcl`` read the placed DEF with placement parasitics and
+ideal clocks at each memory-port budget. The READY fan-out to the output
+registers' load enables (finding R9) meets at both.
+
+=================================  =========  =========
+Worst setup slack, ps              at 420 ps  at 515 ps
+=================================  =========  =========
+``m_axi_wready`` to 290 W enables  +228.2     +133.2
+``m_axi_awready``                  +188.2     +93.2
+``m_axi_arready``                  +244.6     +149.6
+R and B inputs                     +381.0     +286.0
+AXI4 outputs                       +276.3     +181.3
+=================================  =========  =========
+
+5. Weaknesses found
 ===================
 
 The scan swap and repair leave 18,443 of the 19,381 scan flip-flops as RVT
@@ -59,7 +76,7 @@ cells, although the plan asks for LVT flip-flops. Timing meets with them;
 whether LVT flip-flops help after the clock tree is open. The equivalence
 job treats an X of the RTL as either value.
 
-5. Not checked
+6. Not checked
 ==============
 
 Clock trees, routing, parasitics and the sign-off timing were not run on
