@@ -56,7 +56,7 @@ module csb_axi_mem (
   longint      rdelay_addr = -1;    // one-shot extra read latency
   int          rdelay_cycles = 0;
   int          berr_every  = 0;     // SLVERR on every Nth write burst
-  int          rerr_every  = 0;     // SLVERR on every Nth read burst
+  int          rerr_every  = 0;     // SLVERR on every Nth payload read burst
   bit          aw_block    = 0;     // AWREADY held low
   longint      rhold_addr  [4];     // per ID: the read of this address returns at rhold_cycle
   longint      rhold_cycle [4];
@@ -238,6 +238,8 @@ module csb_axi_mem (
       if (resp != 2'b00) writes_failed++;
       b_resp[aw_id[0]].push_back(resp);
       if (aw_id[0] < 4 && longint'(aw_addr[0]) == bhold_addr[aw_id[0]]) begin
+        if (verbose) $display("%0.1f ns: response of %h held to cycle %0d, now %0d", $realtime,
+                              aw_addr[0], bhold_cycle[aw_id[0]], cycle);
         b_time[aw_id[0]].push_back((bhold_cycle[aw_id[0]] > cycle) ? bhold_cycle[aw_id[0]] : cycle + 1);
         bhold_addr[aw_id[0]] = -1;
       end
@@ -326,15 +328,19 @@ module csb_axi_mem (
       resp = 2'b10;
       rerr_addr = -1;
     end
-    reads_done++;
-    if (rerr_every > 0 && reads_done % rerr_every == 0) resp = 2'b10;
+    if (addr[12:0] == 13'h0000) reads_done++;
+    if (rerr_every > 0 && addr[12:0] == 13'h0000 && reads_done % rerr_every == 0) resp = 2'b10;
     if (resp != 2'b00) reads_failed++;
+    if (verbose && resp != 2'b00) $display("%0.1f ns: read of %h, ARLEN %0d, answered SLVERR", $realtime,
+                                           addr, len);
     extra = 0;
     if (longint'(addr) == rdelay_addr) begin
       extra = longint'(rdelay_cycles);
       rdelay_addr = -1;
     end
     if (id < 4 && longint'(addr) == rhold_addr[id]) begin
+      if (verbose) $display("%0.1f ns: read of %h held to cycle %0d, now %0d", $realtime, addr,
+                            rhold_cycle[id], cycle);
       extra = (rhold_cycle[id] > cycle) ? rhold_cycle[id] - cycle : 0;
       rhold_addr[id] = -1;
     end

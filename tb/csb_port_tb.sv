@@ -691,6 +691,7 @@ module csb_port_tb;
     model::fb_line(6'h2B, 4100);
     model::fb_line(6'h2B, 100);
     void'(model::fb_send(1, 1, EXP_DROP, 1500));
+    void'(model::send_frame(1, 1, 3, 333, EXP_CAPTURE, 1500));
 
     // An FS inside a frame drops that frame and the one it starts, a lone FE is ignored
     model::fb_begin();
@@ -699,8 +700,6 @@ module csb_port_tb;
     void'(model::fb_send(1, 1, EXP_DROP, 60));
     void'(model::send_frame(1, 1, 2, 150, EXP_DROP, 300));
     model::cam_lone_fe(1, 2'd1);
-    model::cam_gap(1, 1500);
-    void'(model::send_frame(1, 1, 3, 333, EXP_CAPTURE, 1500));
 
     void'(model::send_frame(2, 2, 6, 128, EXP_DROP, 1500));
     void'(model::send_frame(2, 2, 4, 128, EXP_CAPTURE, 1500));
@@ -791,10 +790,11 @@ module csb_port_tb;
     u_mem.aw_block = 1;
     cam_pct[3] = 70;
     void'(model::send_frame(3, 3, 3, 40, EXP_CAPTURE, 0));
-    void'(model::send_frame(3, 3, 3, 56, EXP_CAPTURE, 0));
+    f = model::send_frame(3, 3, 3, 56, EXP_CAPTURE, 0);
     wait_cams_idle();
     core_cycles(400);
     u_mem.aw_block = 0;
+    for (int n = 0; n < 20000 && !fr_complete[f]; n++) @(posedge clk_core);
 
     // Short lines after longer ones at every gap from 0 to 19 cycles, so that some
     // start in the cycle of the previous line's word release
@@ -822,7 +822,7 @@ module csb_port_tb;
     u_mem.latency_min = 1;
     u_mem.latency_max = 40;
     u_mem.berr_every  = 11;
-    u_mem.rerr_every  = 9;
+    u_mem.rerr_every  = 3;
     allow_replay_drop = 1;
     sizes = '{1, 31, 4096, 33, 0, 1000, 4095, 64, 32, 2047};
     for (int c = 0; c < 4; c++) setup_camera(c, 1, c, c, 8, 8, 4800, 24000);
@@ -1154,15 +1154,15 @@ module csb_port_tb;
       m_replaying[c] = 0;
       cfg_check(cam_addr(c, R_REGWEN));
       cfg_write(cam_addr(c, R_LTIME), 300);
-      cfg_write(cam_addr(c, R_FTIME), 1600);
+      cfg_write(cam_addr(c, R_FTIME), 1200);
     end
     for (int c = 0; c < 2; c++) void'(model::send_frame(c, 2'(c), 2, 64, EXP_CAPTURE, 0));
     wait_cams_idle();
     core_cycles(600);
     for (int c = 0; c < 2; c++) start(c);
     fork
-      due_sweep(0, 1, -100, 3, 36);
-      due_sweep(1, 0, -90, 3, 36);
+      due_sweep(0, 1, -110, 1, 64);
+      due_sweep(1, 0, -60, 1, 40);
     join
     wait_settled("replay_drop sweeps", 200000);
     for (int c = 0; c < 2; c++) begin
@@ -1197,6 +1197,8 @@ module csb_port_tb;
         u_mem.rhold_addr[c]  = longint'({24'h0, addr});
         u_mem.rhold_cycle[c] = target;
       end
+      if (verbose) $display("%0.1f ns: channel %0d sweep %0d, hold %s of %h to cycle %0d (FS seen at %0d)",
+                            $realtime, c, i, hold_write ? "response" : "read", addr, target, due);
       void'(model::send_frame(c, 2'(c), 2, 64, EXP_CAPTURE, 0));
       seen  = rp_fs_time[c];
       limit = due + longint'(m_ftime[c]) + longint'(m_ftime[c] / 4);
@@ -1238,40 +1240,47 @@ module csb_port_tb;
     claim_flood();
   endtask
 
-  // Three cameras keep the frame table busy with claims while camera 0 starts a frame
-  // of more lines than its descriptor queue holds, so its claim must be served among them
+  // Cameras 2 and 3 keep the frame table busy with claims while cameras 0 and 1 start
+  // frames of more lines than a descriptor queue holds, so their claims must be served
+  // among the others
   task automatic claim_flood();
-    int f;
+    int f [2];
     int n;
-    stop(0);
+    for (int c = 0; c < 2; c++) stop(c);
     core_cycles(3000);
-    m_replaying[0] = 0;
-    cfg_check(cam_addr(0, R_REGWEN));
-    cfg_write(cam_addr(0, R_LINES), 32);
-    cfg_check(cam_addr(0, R_LINES));
-    for (int c = 1; c < 4; c++) begin
+    for (int c = 0; c < 2; c++) begin
+      m_replaying[c] = 0;
+      cfg_check(cam_addr(c, R_REGWEN));
+      cfg_write(cam_addr(c, R_LINES), 32);
+      cfg_check(cam_addr(c, R_LINES));
+    end
+    for (int c = 2; c < 4; c++) begin
       cam_pct[c] = 100;
-      for (int i = 0; i < 60; i++) begin
+      for (int i = 0; i < 200; i++) begin
         model::fb_begin();
         fb_no_ls = 1;
-        model::fb_line(6'h2B, 4);
+        model::fb_line(6'h2B, 0);
         void'(model::fb_send(c, 2'(3 - c), EXP_MAY, 0));
       end
     end
-    cam_pct[0] = 50;
-    model::cam_gap(0, 60);
-    model::fb_begin();
-    fb_no_ls = 1;
-    for (int k = 0; k < 24; k++) model::fb_line(6'h2B, 8);
-    f = model::fb_send(0, 2'd3, EXP_CAPTURE, 0);
+    for (int c = 0; c < 2; c++) begin
+      cam_pct[c] = 50;
+      model::cam_gap(c, 400 + 40 * c);
+      model::fb_begin();
+      fb_no_ls = 1;
+      for (int k = 0; k < 12; k++) model::fb_line(6'h2B, 64);
+      f[c] = model::fb_send(c, 2'(3 - c), EXP_CAPTURE, 0);
+    end
     wait_cams_idle();
     n = 0;
-    while (!fr_complete[f] && n < 20000) begin
+    while (!(fr_complete[f[0]] && fr_complete[f[1]]) && n < 20000) begin
       @(posedge clk_core);
       n++;
     end
-    if (!fr_complete[f]) fail("claim flood: camera 0's frame was not captured");
-    cfg_expect(cam_addr(0, R_CNT0 + C_CAPDROP), 0);
+    for (int c = 0; c < 2; c++) begin
+      if (!fr_complete[f[c]]) fail($sformatf("claim flood: camera %0d's frame was not captured", c));
+      cfg_expect(cam_addr(c, R_CNT0 + C_CAPDROP), 0);
+    end
   endtask
 
   // Traffic on all ports with streaming cameras and replay
