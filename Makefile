@@ -20,12 +20,12 @@ all: detail_place
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The test command of the README: bench and mutants, flow to placement, the
+# The test command of the README: bench, coverage and mutants, flow to placement, the
 # floorplan check, equivalence of the placed netlist and early sign-off.
 test ci: verify flow-check equivalence-placed early
 
 verify:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(OUT)/verify
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(OUT)/verify
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(OUT)/bench
