@@ -172,6 +172,7 @@ words after a packet's end without sot   ignored
 long packet with WC above 4,096          its frame is dropped
 long packet of DT 0x39                   not stored, no error
 FE outside a frame, FS inside a frame    FE is ignored, FS drops the frame in progress and the one it starts
+FS while the previous claim is open      the frame that this FS starts is dropped and counted in CAP_DROPS
 =======================================  ============================================================
 
 -------------------
