@@ -72,12 +72,6 @@ from   = ["rst_core_n", "rst_link_n"]
 modes  = ["func"]
 reason = "outside reset pins, each synchronized into both clock domains"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_core_n", "rst_link_n"]
-modes  = ["shift"]
-reason = "test mode takes each reset straight from its pin and bypasses the synchronizers, and the pins stay inactive during shift"
-
 # The FIFO words themselves cross inside the two-clock register files, where
 # the check does not look, so only their pointers are listed.
 [[crossing]]
