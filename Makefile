@@ -9,6 +9,7 @@ OUT     := build/signoff
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/backend.mk
 include tools/checks.mk
 -include murphi/model.mk
 
@@ -40,7 +41,7 @@ early: $(FLOW_DIR)/3_detail.odb
 # Sign-off
 # ----------------------------------------------------------------------------
 
-signoff:
+signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 	$(SIGNOFF) run $(CONFIG) --out $(OUT)/csb_port
 
 clean:

@@ -1,0 +1,80 @@
+# ----------------------------------------------------------------------------
+# backend.mk : clock tree, routing, finish and GDS stages
+# ----------------------------------------------------------------------------
+
+# Included after flow/flow.mk, whose directories, environment and stamps
+# these stages share.
+BACKEND_CPUS ?= 0-$(shell expr $(FLOW_THREADS) - 1)
+GDS_PYTHON   ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+KLAYOUT_TECH ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+BACKEND_SETTINGS = flow/settings.tcl flow/backend_settings.tcl $(FLOW_SDC_FILES)
+
+CTS_INPUTS    = $(BACKEND_SETTINGS) flow/cts.tcl $(FLOW_DIR)/3_detail.odb
+ROUTE_INPUTS  = $(BACKEND_SETTINGS) flow/route.tcl $(FLOW_DIR)/4_cts.odb
+FINISH_INPUTS = $(BACKEND_SETTINGS) flow/finish.tcl $(FLOW_DIR)/5_route.odb
+GDS_INPUTS    = flow/gds.py $(FLOW_DIR)/final.def
+
+# Views that the GDS merge reads
+GDS_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+            $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+            $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+            $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+            $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+
+# The kit ships no layout for its fake memories, which stay empty in the
+# GDS and are checked as black boxes.
+GDS_ALLOW_EMPTY = 'fakeram*' 'fakeregfile*'
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+$(FLOW_DIR)/4_cts.stamp: $(FLOW_DIR)/3_detail.odb FORCE
+	$(call update_stamp,$(CTS_INPUTS))
+
+$(FLOW_DIR)/5_route.stamp: $(FLOW_DIR)/4_cts.odb FORCE
+	$(call update_stamp,$(ROUTE_INPUTS))
+
+$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/5_route.odb FORCE
+	$(call update_stamp,$(FINISH_INPUTS))
+
+$(FLOW_DIR)/final_gds.stamp: $(FLOW_DIR)/final.def FORCE
+	$(call update_stamp,$(GDS_INPUTS) $(GDS_LEFS) $(GDS_CELLS))
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# As run_stage, with the tool pinned to as many cores as it has threads
+define run_pinned_stage
+	@mkdir -p $(FLOW_DIR)/logs
+	$(FLOW_ENV) taskset -c $(BACKEND_CPUS) $(PNR) -exit flow/$(1).tcl > $(FLOW_DIR)/logs/$(2).log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/$(2).log; exit 1; }
+endef
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.stamp
+	$(call run_pinned_stage,cts,4_cts)
+	@grep -E '^cts (slow|fast)' $(FLOW_DIR)/logs/4_cts.log
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.stamp
+	$(call run_pinned_stage,route,5_route)
+	@grep -E 'GRT-9010|GRT-9011|DRT-0199' $(FLOW_DIR)/logs/5_route.log | tail -3
+
+$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/6_final.stamp
+	$(call run_pinned_stage,finish,6_final)
+	@grep -E '^final (slow|fast)' $(FLOW_DIR)/logs/6_final.log
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final_gds.stamp
+	$(GDS_PYTHON) flow/gds.py --def $(FLOW_DIR)/final.def --out $@ --tech $(KLAYOUT_TECH) \
+	  --lef $(GDS_LEFS) --gds $(GDS_CELLS) --allow-empty $(GDS_ALLOW_EMPTY) \
+	  > $(FLOW_DIR)/logs/final_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/final_gds.log; exit 1; }
+
+.PHONY: cts route finish gds
+cts:    $(FLOW_DIR)/4_cts.odb
+route:  $(FLOW_DIR)/5_route.odb
+finish: $(FLOW_DIR)/6_final.odb
+gds:    $(FLOW_DIR)/final.gds

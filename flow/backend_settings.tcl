@@ -1,0 +1,93 @@
+# ----------------------------------------------------------------------------
+# backend_settings.tcl : clock tree, routing and finish settings by stage
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+# Slow corner first, so the tree is built and judged there
+set corner_names         {slow fast}
+set corner_lib_tags      {slow SS fast FF}
+
+proc load_corner_liberty {} {
+  global corner_names corner_lib_tags cell_vt_tags lib_groups macro_masters platform_dir
+  define_corners {*}$corner_names
+  foreach {corner tag} $corner_lib_tags {
+    foreach vt $cell_vt_tags {
+      foreach group $lib_groups {
+        set name [string map [list PLACEHOLDER ${vt}VT _SS_ _${tag}_] $group]
+        read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_$name
+      }
+    }
+    # The macros have one typical view, which serves both corners.
+    foreach master $macro_masters {
+      read_liberty -corner $corner $platform_dir/lib/NLDM/$master.lib
+    }
+  }
+}
+
+# The mode ports are held by case analysis, so repair would leave their
+# buffer trees alone. They are freed for electrical repair only, since scan
+# shift drives them too.
+set mode_ports           {scan_en test_mode}
+
+proc repair_design_free_ports {} {
+  global mode_ports
+  unset_case_analysis [get_ports $mode_ports]
+  repair_design
+  set_case_analysis 0 [get_ports $mode_ports]
+}
+
+# ----------------------------------------------------------------------------
+# Ports before the tree
+# ----------------------------------------------------------------------------
+
+set reset_ports          {rst_core_n rst_link_n}
+set reset_inset          3.0
+set clock_port_names     {clk_core clk_link}
+set port_buffer_cell     BUFx2_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set cts_wire_layer       M5
+set cts_root_buffer      BUFx12_ASAP7_75t_L
+set cts_buffers          {BUFx12_ASAP7_75t_L}
+set cts_max_slew         50.0
+set cts_cap_derate       0.75
+set macro_clock_pins     {clk wclk rclk}
+set macro_clock_buffer   BUFx12_ASAP7_75t_L
+set link_delay_buffer    BUFx4_ASAP7_75t_L
+set link_delay_step      25.0
+set link_delay_limit     16
+
+# ----------------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------------
+
+set cts_setup_margin     15.0
+set cts_hold_margin      4.0
+set hold_delay_cells     {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}
+set cts_displacement     {20 10}
+
+# ----------------------------------------------------------------------------
+# Global and detailed routing
+# ----------------------------------------------------------------------------
+
+set route_adjust         {M2 0.30 M3 0.20 M4 0.20 M5 0.15 M6 0.10 M7 0.10}
+set route_setup_margin   5.0
+set route_hold_margin    10.0
+set route_seed           1
+set routed_setup_margin  0.0
+set routed_hold_margin   4.0
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+# Plain fill only, since decap cells placed after routing can break spacing
+set fill_cells           {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                          FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set report_path_count    20
