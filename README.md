@@ -25,29 +25,36 @@ runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS with OCV | 1,066 MHz (0.938 ns) | placed, ideal clocks: WNS +43.4 ps | r03 |
-| Link clock | 250 MHz | placed, ideal clocks: WNS +1,423 ps | r03 |
-| Memory-port budget, closed in the base | 420 ps and 515 ps | placed against 515 ps: met | r03 |
-| Camera input budget | 330 ps | placed: met | r03 |
-| Capture throughput | at least 72 Gb/s | 77.17 Gb/s (bench workload) | bench at 2210cf7 |
-| Size | about 50,000 cells, 20 SRAMs | 59,846 cells, 20 SRAMs | r03 synthesis |
-| SLVT share | at most 28% of cells | 0% | r03 |
+| Core clock setup, SS with OCV | 1,066 MHz (0.938 ns) | +25.7 ps (sign-off timing, extracted) | r04 |
+| Hold, func, every corner | at least 0 | +9.8 ps at FF | r04 |
+| Hold, scan shift | at least 0 | -59.0 ps at SS on the reset pins (pending) | r04 |
+| Link clock setup | 250 MHz | met in both modes | r04 |
+| Memory-port budget, closed in the base | 420 ps and 515 ps | laid out against 515 ps; READY fan-out +133 ps at 515 ps | r03, r04 |
+| Port-register skew | within 30 ps | 19.5 ps | r04 |
+| Clock-pin slew at TT | at most 60 ps | 27.4 ps | r04 |
+| Capture throughput | at least 72 Gb/s | 77.17 Gb/s (bench workload) | r05 |
+| Size | about 50,000 cells, 20 SRAMs | 59,846 cells synthesized, 20 SRAMs | r03 |
+| SLVT share | at most 28% of cells | 0% | r04 |
 | Outline | strip about 4:1, 48% start | 3.91:1, 48.0% at the floorplan | r03 |
-| Routing layers | M1 to M7 | not routed yet | |
-| Static IR drop | 3% per rail | not measured yet | |
-| Sign-off | SIGNOFF PASS | not run on a routed layout | |
+| Routing layers | M1 to M7 | M1 to M7, 0 overflow, 0 router violations | r04 |
+| Static IR drop | 3% per rail | 1.01% VDD, 0.95% VSS (estimate) | r05 |
+| Coverage | 90% of lines and branches | 99.3% and 98.1% | r05 |
+| Sign-off | SIGNOFF PASS | not reached; see signoff/pending | r05 |
 
 ## Status
 
-Closed: the specification, interface and review table; the Murphi models
-(`make model`, outside CI); the RTL of every unit at full size; the
-self-checking bench, whose eleven runs pass with mutants passing; synthesis;
-floorplan, scan, power grid and placement, whose timing at SS meets the 5%
-goal; the floorplan and scan check; equivalence of the placed netlist.
+The design is not signed off. Closed: the specification, interface and
+review table; the Murphi models (`make model`, outside CI); the RTL of every
+unit at full size; the self-checking bench, whose eleven runs pass with
+coverage and mutants passing; synthesis; floorplan, scan, power grid and
+placement; clock trees, routing with no overflow or router violation, and
+the GDS merge; functional timing at every corner.
 
-Open: the clock trees, routing, GDS and the whole sign-off run; coverage in
-CI; the reset release rule of the interface, which holds from the fourth edge
-after the port changes; the items in signoff/pending.
+Open, each with its figure in signoff/pending: hold in scan shift on the
+two reset pins; LVS, DRC and the routing check, which the first whole
+sign-off run (r05) did not finish on one database; the crossings entry fixed
+after r05; the project's scan-shift and four-state checks on the routed
+netlist. The RTL is not frozen yet, and the ECO revision is not built.
 
 ## Building and testing
 
