@@ -18,7 +18,7 @@ r01  --       synthesis                +12 est.  0    --     --        --   9,85
 r02  --       detailed placement       +35.2     0    -7.2   2 tracks  --   11,109 um2
 r03  11a8c0f  detailed placement       +43.4     0    --     6 tracks  --   9,785 um2
 r04  11a8c0f  routed, sign-off timing  +25.7     0    -59.0  0         0    9,785 um2
-r05  612d521  whole sign-off, stopped  +39.1     0    -89.5  --        --   9,785 um2
+r05  077a778  whole sign-off, stopped  +39.1     0    -89.5  --        --   9,785 um2
 ===  =======  =======================  ========  ===  =====  ========  ===  ==========
 
 Hold is the worst over both modes; in r04 and r05 it is in shift mode, and

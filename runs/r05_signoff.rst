@@ -10,7 +10,7 @@ Run r05, first whole sign-off
 1. What was run
 ===============
 
-``signoff run signoff/csb_port.toml`` at commit 612d521, started at 23:05 on
+``signoff run signoff/csb_port.toml`` at commit 077a778, started at 23:05 on
 the routed files in build/flow. The layout stages of run r04 rewrote
 final.def and final.gds at 23:12 and 23:13, while this run was reading them,
 so its layout and deck results are not those of one database. The run was
