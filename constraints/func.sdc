@@ -32,7 +32,11 @@ set_case_analysis 0 [get_ports test_mode]
 # Drivers, loads and derates
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# A timing model for the chip is written without the driving cell, which
+# would otherwise count into every arc of the model.
+if {![info exists ::timing_model_view] || !$::timing_model_view} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 set_timing_derate -early -cell_delay -net_delay 0.95
@@ -67,7 +71,7 @@ set_input_delay {*}$core_arrival -min 0 $memory_inputs
 set_output_delay {*}$core_arrival -max $memory_budget $memory_outputs
 set_output_delay {*}$core_arrival -min 0 $memory_outputs
 
-# Reset pin, bounded again below
+# Reset pin
 set_input_delay {*}$core_arrival -max 470 [get_ports rst_core_n]
 set_input_delay {*}$core_arrival -min 0 [get_ports rst_core_n]
 
@@ -89,7 +93,7 @@ set_input_delay {*}$link_arrival -min 0 $link_inputs
 set_output_delay {*}$link_arrival -max 1600 $link_outputs
 set_output_delay {*}$link_arrival -min 0 $link_outputs
 
-# Reset pin, bounded again below
+# Reset pin
 set_input_delay {*}$link_arrival -max 470 [get_ports rst_link_n]
 set_input_delay {*}$link_arrival -min 0 [get_ports rst_link_n]
 
@@ -109,9 +113,7 @@ source [file join $constraints_dir crossings.tcl]
 # Reset pins
 # ----------------------------------------------------------------------------
 
-# Each reset pin is asynchronous and reaches only the first stages of its two
-# synchronizers, so its paths are bounded to one core period.
-set_max_delay 938 -ignore_clock_latency -from [get_ports {rst_core_n rst_link_n}]
-
-# The same paths have no hold check, because the pins have no fixed phase.
-set_false_path -hold -from [get_ports {rst_core_n rst_link_n}]
+# Each reset pin is a clocked input of its own domain, timed with setup and
+# hold like any other port up to the first stage of its own synchronizer. The
+# first stage of its synchronizer in the other domain is a crossing, bounded
+# in crossings.tcl.

@@ -33,7 +33,11 @@ set_case_analysis 1 [get_ports test_mode]
 # Drivers, loads and derates
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# A timing model for the chip is written without the driving cell, which
+# would otherwise count into every arc of the model.
+if {![info exists ::timing_model_view] || !$::timing_model_view} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 set_timing_derate -early -cell_delay -net_delay 0.95
