@@ -13,7 +13,7 @@ include flow/backend.mk
 include tools/checks.mk
 -include murphi/model.mk
 
-.PHONY: all test ci verify bench mutants early signoff clean
+.PHONY: all test ci verify bench mutants early signoff final-checks clean
 
 all: detail_place
 
@@ -41,8 +41,20 @@ early: $(FLOW_DIR)/3_detail.odb
 # Sign-off
 # ----------------------------------------------------------------------------
 
+# The command's checks, then the project's own on the same layout: the scan
+# shift through every chain, the four-state run on RTL and netlist, and the
+# SLVT share. Each part runs even when another fails, and any failure fails
+# the target.
+FINAL_CHECKS_DIR := build/checks/final
+
 signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
-	$(SIGNOFF) run $(CONFIG) --out $(OUT)/csb_port
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) --out $(OUT)/csb_port || status=1; \
+	$(MAKE) --no-print-directory final-checks || status=1; \
+	exit $$status
+
+final-checks: $(FLOW_DIR)/final.def
+	$(MAKE) --no-print-directory checks CHECK_DEF=$(FLOW_DIR)/final.def CHECKS_DIR=$(FINAL_CHECKS_DIR)
 
 clean:
 	rm -rf build/*/
