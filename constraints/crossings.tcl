@@ -6,13 +6,10 @@
 # Bit synchronizers
 # ----------------------------------------------------------------------------
 
-# First stages of the bit synchronizers, and of each reset pin's synchronizer
-# in the other domain. The first stage of a reset pin's synchronizer in its
-# own domain is timed as a port register.
+# First stages of the bit synchronizers, without those of the reset pins
 set sync_inputs {}
 foreach pin [get_pins *first_stage*/D] {
-  set name [get_full_name $pin]
-  if {![string match {u_rst_core.*} $name] && ![string match {u_rst_link.*} $name]} {
+  if {![string match u_rst_* [get_full_name $pin]]} {
     lappend sync_inputs $pin
   }
 }

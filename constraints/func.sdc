@@ -113,7 +113,15 @@ source [file join $constraints_dir crossings.tcl]
 # Reset pins
 # ----------------------------------------------------------------------------
 
-# Each reset pin is a clocked input of its own domain, timed with setup and
-# hold like any other port up to the first stage of its own synchronizer. The
-# first stage of its synchronizer in the other domain is a crossing, bounded
-# in crossings.tcl.
+# Each reset pin is a clocked input of its own domain, timed like any other
+# port up to the first stage of its own synchronizer.
+
+# The first stage of each pin's synchronizer in the other domain samples it
+# with no fixed phase, so that path is bounded to one core period in place of
+# a setup check.
+set reset_crossings [get_pins {u_rst_core_in_link.first_stage*/D u_rst_link_in_core.first_stage*/D}]
+set_max_delay 938 -ignore_clock_latency -to $reset_crossings
+
+# The same paths have no hold check, because the pins have no fixed phase to
+# the other clock.
+set_false_path -hold -to $reset_crossings
