@@ -47,6 +47,7 @@ set reset_ports          {rst_core_n rst_link_n}
 set reset_inset          3.0
 set clock_port_names     {clk_core clk_link}
 set port_buffer_cell     BUFx2_ASAP7_75t_L
+set reset_buffer_cell    BUFx6f_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -68,11 +68,16 @@ foreach bterm [$block getBTerms] {
   }
   if {!$unbuffered} continue
   lassign [$bterm getFirstPinLocation] found pin_x pin_y
-  set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer_cell \
+  set buffer_cell $port_buffer_cell
+  if {[$bterm getName] in $reset_ports} {
+    set buffer_cell $reset_buffer_cell
+  }
+  set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $buffer_cell \
     -buffer_name port_buffer -net_name port_net \
     -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]]
-  # Repair would fold the reset pins' buffers into its own inverter pairs,
-  # so those are kept as placed.
+  # A reset pin has under a tenth of the period for its buffer and the first
+  # stage's setup, so its buffer is a strong one. Repair would fold it into
+  # its own inverter pairs, so it is kept as placed.
   if {[$bterm getName] in $reset_ports} {
     set_dont_touch $buffer
   }

@@ -11,6 +11,33 @@ load_liberty
 load_constraints
 
 # ----------------------------------------------------------------------------
+# Read-return pin registers
+# ----------------------------------------------------------------------------
+
+# An inclusive region, so other cells may share it
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set core  [$block getCoreArea]
+set box_x1 [$core xMax]
+set box_x0 [expr {$box_x1 - int([dict get $return_box width] * $dbu)}]
+set box_y0 [expr {([$core yMin] + [$core yMax]) / 2 + int(([dict get $return_box offset] - [dict get $return_box height] / 2.0) * $dbu)}]
+set box_y1 [expr {$box_y0 + int([dict get $return_box height] * $dbu)}]
+set return_region [odb::dbRegion_create $block return_registers]
+odb::dbBox_create $return_region $box_x0 $box_y0 $box_x1 $box_y1
+set return_count 0
+foreach inst [$block getInsts] {
+  if {[regexp $return_registers [$inst getName]]} {
+    $return_region addInst $inst
+    incr return_count
+  }
+}
+if {$return_count == 0} {
+  error "place: no read-return pin register found"
+}
+puts [format "place: %d read-return pin registers in %.1f to %.1f um of height" $return_count \
+  [expr {double($box_y0) / $dbu}] [expr {double($box_y1) / $dbu}]]
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 

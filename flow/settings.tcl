@@ -172,6 +172,12 @@ set async_ports          {rst_core_n rst_link_n}
 
 set place_density        0.60
 set place_seed           1
+
+# Read-return pin registers held at mid-height of the east band, so that the
+# ECO revision's pins in the northern half reach them as the base's southern
+# pins do. The box is given by its width, height and offset from the middle.
+set return_registers     {^u_spill\.u_r_skid\.(seen_|pin_ready)}
+set return_box           {width 12.0 height 24.0 offset 0.0}
 set signal_layers        M2-M7
 set clock_layers         M4-M7
 
