@@ -10,10 +10,11 @@ OUT     := build/signoff
 include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
+include eco/eco.mk
 include tools/checks.mk
 -include murphi/model.mk
 
-.PHONY: all test ci verify bench mutants early signoff final-checks clean
+.PHONY: all test ci verify bench mutants early signoff signoff-base signoff-eco final-checks eco-checks clean
 
 all: detail_place
 
@@ -41,20 +42,39 @@ early: $(FLOW_DIR)/3_detail.odb
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The command's checks, then the project's own on the same layout: the scan
-# shift through every chain, the four-state run on RTL and netlist, and the
-# SLVT share. Each part runs even when another fails, and any failure fails
-# the target.
+# Each revision gets the command's checks, then the project's own on the same
+# layout: the scan shift through every chain, the four-state run on RTL and
+# netlist, and the SLVT share. The ECO revision is built on the base's routed
+# database. Each part runs even when another fails, and any failure fails the
+# target.
 FINAL_CHECKS_DIR := build/checks/final
+ECO_CHECKS_DIR   := build/checks/eco
 
-signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(ECO_DIR)/final.def $(ECO_DIR)/final.gds
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) --out $(OUT)/csb_port || status=1; \
+	$(MAKE) --no-print-directory final-checks || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) --out $(OUT)/csb_port-eco || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+signoff-base: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) --out $(OUT)/csb_port || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
 	exit $$status
 
+signoff-eco: $(ECO_DIR)/final.def $(ECO_DIR)/final.gds
+	@status=0; \
+	$(SIGNOFF) run $(ECO_CONFIG) --out $(OUT)/csb_port-eco || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
 final-checks: $(FLOW_DIR)/final.def
 	$(MAKE) --no-print-directory checks CHECK_DEF=$(FLOW_DIR)/final.def CHECKS_DIR=$(FINAL_CHECKS_DIR)
+
+eco-checks: $(ECO_DIR)/final.def
+	$(MAKE) --no-print-directory checks CHECK_DEF=$(ECO_DIR)/final.def CHECKS_DIR=$(ECO_CHECKS_DIR)
 
 clean:
 	rm -rf build/*/

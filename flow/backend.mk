@@ -86,30 +86,31 @@ gds:    $(FLOW_DIR)/final.gds
 # The functional constraints, abstract and parasitics in one session, the
 # shift constraints in another, then a timing model for each corner in a
 # session of its own. The base revision hands off its own memory-port budget.
-VIEW_DIR    ?= $(FLOW_DIR)/views
+VIEW_SOURCE ?= $(FLOW_DIR)
+VIEW_DIR    ?= $(VIEW_SOURCE)/views
 VIEW_BUDGET ?= 420
-VIEW_ENV     = $(FLOW_ENV) VIEW_DIR=$(VIEW_DIR) AXI_DELAY_PS=$(VIEW_BUDGET)
-VIEW_INPUTS  = $(FLOW_DIR)/6_final.odb flow/views.tcl $(FLOW_SDC_FILES) constraints/shift.sdc
+VIEW_ENV     = $(FLOW_ENV) FLOW_RESULTS=$(VIEW_SOURCE) VIEW_DIR=$(VIEW_DIR) AXI_DELAY_PS=$(VIEW_BUDGET)
+VIEW_INPUTS  = $(VIEW_SOURCE)/6_final.odb flow/views.tcl $(FLOW_SDC_FILES) constraints/shift.sdc
 
 $(VIEW_DIR)/csb_port_func.sdc $(VIEW_DIR)/csb_port.spef $(VIEW_DIR)/csb_port.lef &: $(VIEW_INPUTS)
-	@mkdir -p $(VIEW_DIR) $(FLOW_DIR)/logs
-	$(VIEW_ENV) VIEW_MODE=func $(PNR) -exit flow/views.tcl > $(FLOW_DIR)/logs/views_func.log 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/logs/views_func.log; exit 1; }
+	@mkdir -p $(VIEW_DIR) $(VIEW_SOURCE)/logs
+	$(VIEW_ENV) VIEW_MODE=func $(PNR) -exit flow/views.tcl > $(VIEW_SOURCE)/logs/views_func.log 2>&1 \
+	  || { tail -20 $(VIEW_SOURCE)/logs/views_func.log; exit 1; }
 
 $(VIEW_DIR)/csb_port_shift.sdc: $(VIEW_INPUTS)
-	@mkdir -p $(VIEW_DIR) $(FLOW_DIR)/logs
-	$(VIEW_ENV) VIEW_MODE=shift $(PNR) -exit flow/views.tcl > $(FLOW_DIR)/logs/views_shift.log 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/logs/views_shift.log; exit 1; }
+	@mkdir -p $(VIEW_DIR) $(VIEW_SOURCE)/logs
+	$(VIEW_ENV) VIEW_MODE=shift $(PNR) -exit flow/views.tcl > $(VIEW_SOURCE)/logs/views_shift.log 2>&1 \
+	  || { tail -20 $(VIEW_SOURCE)/logs/views_shift.log; exit 1; }
 
 $(VIEW_DIR)/csb_port_%.lib: $(VIEW_DIR)/csb_port.spef
-	$(VIEW_ENV) VIEW_CORNER=$* $(PNR) -exit flow/views.tcl > $(FLOW_DIR)/logs/views_$*.log 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/logs/views_$*.log; exit 1; }
+	$(VIEW_ENV) VIEW_CORNER=$* $(PNR) -exit flow/views.tcl > $(VIEW_SOURCE)/logs/views_$*.log 2>&1 \
+	  || { tail -20 $(VIEW_SOURCE)/logs/views_$*.log; exit 1; }
 
 .PHONY: views
 views: $(VIEW_DIR)/csb_port.lef $(VIEW_DIR)/csb_port.spef \
        $(VIEW_DIR)/csb_port_func.sdc $(VIEW_DIR)/csb_port_shift.sdc \
        $(VIEW_DIR)/csb_port_slow.lib $(VIEW_DIR)/csb_port_fast.lib \
-       $(FLOW_DIR)/final.v $(FLOW_DIR)/final.gds
-	cp $(FLOW_DIR)/final.v $(VIEW_DIR)/csb_port.v
-	cp $(FLOW_DIR)/final.gds $(VIEW_DIR)/csb_port.gds
+       $(VIEW_SOURCE)/final.v $(VIEW_SOURCE)/final.gds
+	cp $(VIEW_SOURCE)/final.v $(VIEW_DIR)/csb_port.v
+	cp $(VIEW_SOURCE)/final.gds $(VIEW_DIR)/csb_port.gds
 	ls -l $(VIEW_DIR)
