@@ -67,3 +67,20 @@ eqcheck-placed: $(PLACED_NETLIST)
 .PHONY: equivalence equivalence-placed
 equivalence: eqcheck
 equivalence-placed: eqcheck-placed
+
+# Netlist of the ECO revision, written from its routed database
+ECO_EQUIV_DB      ?= build/eco/6_final.odb
+ECO_EQUIV_DIR      = build/eqcheck/eco
+ECO_EQUIV_NETLIST  = build/eqcheck/csb_port.eco.v
+
+$(ECO_EQUIV_NETLIST): $(ECO_EQUIV_DB) tools/eqcheck/write_netlist.tcl
+	mkdir -p $(dir $@)
+	EQUIV_DB=$(ECO_EQUIV_DB) EQUIV_NETLIST=$@ $(LAYOUT_TOOL) -no_splash -exit \
+	  tools/eqcheck/write_netlist.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+
+.PHONY: eqcheck-eco equivalence-eco
+eqcheck-eco: $(ECO_EQUIV_NETLIST)
+	EQCHECK_THREADS=$(TOOL_THREADS) tools/eqcheck/run.sh $(ECO_EQUIV_NETLIST) $(ECO_EQUIV_DIR) \
+	  $(EQUIV_STAGES) $(RTL_FILES)
+equivalence-eco: eqcheck-eco
