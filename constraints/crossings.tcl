@@ -18,8 +18,8 @@ foreach pin [get_pins *first_stage*/D] {
 # to one core period in place of a setup check.
 set_max_delay 938 -ignore_clock_latency -to $sync_inputs
 
-# The same paths have no hold check, because their launch has no fixed phase.
-set_false_path -hold -to $sync_inputs
+set_false_path -hold -to $sync_inputs \
+  -comment "no hold check into a synchronizer, whose launch has no fixed phase to its clock"
 
 # ----------------------------------------------------------------------------
 # Configuration requests
@@ -34,5 +34,5 @@ set held_requests [get_cells {u_link_rx.cfg_req_write* u_link_rx.cfg_req_error*
 # toggle, so these paths are bounded to one core period in place of a setup check.
 set_max_delay 938 -ignore_clock_latency -from $held_requests -to [get_clocks clk_core]
 
-# The same paths have no hold check, because the request is stable when read.
-set_false_path -hold -from $held_requests -to [get_clocks clk_core]
+set_false_path -hold -from $held_requests -to [get_clocks clk_core] \
+  -comment "no hold check on a held request, which is stable when the core reads it"

@@ -121,7 +121,5 @@ source [file join $constraints_dir crossings.tcl]
 # a setup check.
 set reset_crossings [get_pins {u_rst_core_in_link.first_stage*/D u_rst_link_in_core.first_stage*/D}]
 set_max_delay 938 -ignore_clock_latency -to $reset_crossings
-
-# The same paths have no hold check, because the pins have no fixed phase to
-# the other clock.
-set_false_path -hold -to $reset_crossings
+set_false_path -hold -to $reset_crossings \
+  -comment "no hold check into the other domain's synchronizer, as the pin has no fixed phase to that clock"

@@ -86,8 +86,7 @@ source [file join $constraints_dir crossings.tcl]
 # ----------------------------------------------------------------------------
 
 # Each reset pin is a clocked input of its own domain here too. Its first
-# stage in the other domain keeps the scan clock's setup check but has no hold
-# check, because the pins stay high through the shift and that first stage is
-# a synchronizer input, which takes a late change one cycle later.
+# stage in the other domain keeps the scan clock's setup check.
 set reset_crossings [get_pins {u_rst_core_in_link.first_stage*/D u_rst_link_in_core.first_stage*/D}]
-set_false_path -hold -to $reset_crossings
+set_false_path -hold -to $reset_crossings \
+  -comment "no hold check into the other domain's synchronizer, as the reset pins stay high through the shift"
