@@ -51,6 +51,11 @@ foreach net $clock_nets {
     }
   }
 }
+foreach inst [$block getInsts] {
+  if {[regexp $clock_gate_pattern [[$inst getMaster] getName]] && [lsearch -exact $clock_cells $inst] < 0} {
+    lappend clock_cells $inst
+  }
+}
 foreach net $clock_nets {
   set_dont_touch [get_nets [$net getName]]
 }
