@@ -11,12 +11,20 @@ set report_file [flow_env PORT_REPORT $reports_dir/port_paths.rpt]
 load_lefs
 load_liberty
 read_def $def_file
-load_constraints
-estimate_parasitics -placement
+# A routed layout is timed on its extracted wires and built tree, a placed
+# one on estimated wires and ideal clocks.
+if {[flow_env PORT_SPEF ""] ne ""} {
+  set ::clock_tree_built 1
+  load_constraints
+  read_spef $::env(PORT_SPEF)
+} else {
+  load_constraints
+  estimate_parasitics -placement
+}
 
 # Paths through each memory-port interface
 set report [open $report_file w]
-puts $report "memory-port budget $AXI_DELAY_PS ps, $def_file"
+puts $report "memory-port budget $AXI_DELAY_PS ps, $def_file [flow_env PORT_SPEF {placement estimate}]"
 foreach {label pins} {
   wready  m_axi_wready
   awready m_axi_awready
