@@ -13,7 +13,7 @@ SDC, for the base revision and for the ECO revision. The ports, packet formats a
 are specified in the Camera Speed-Bridge Port Interface, and the behaviour behind them in the
 Camera Speed-Bridge Port Specification.
 
-The block is a strip of about 132 x 518 um (estimate until the first layout). Cameras connect
+The block is a strip of 139.05 x 543.24 um (layout run r07). Cameras connect
 on the west edge, the memory subsystem on the east edge and the emulator link on the north
 edge. Test ports are on the south edge. The camera inputs have a 330 ps budget, so the PHY
 adapters must abut the west edge. The link ports have 1.6 ns.
@@ -115,8 +115,9 @@ pins. The ``m_axi_ar*`` pins, the other edges' pins and the macros stay where th
 
 The block's supply pins are its vertical M7 straps (VDD and VSS at 10.8 um pitch), and nothing
 in the block is routed above M7. The chip's grid connects to them from above. For analysis the
-banks take 2.0 mW each and the four smaller macros 0.8 mW each, 35.2 mW per copy. The cells'
-power comes from the workload run's activity (to be measured).
+banks take 2.0 mW each and the four smaller macros 0.8 mW each, 35.2 mW per copy. In the workload run
+the sign-off command read 121.4 mW at TT for the whole block (run r06), of which 96.5 mW come
+from the SRAMs' own power tables, which are typical only, so the figure is an estimate.
 
 Static IR drops add across the hierarchy, so the chip's limit is shared between the levels.
 The block holds its own drop to 3% per rail, measured from its M7 pins. The chip's grid must
@@ -130,3 +131,28 @@ The block has 16 scan chains. Chains 0 to 14 are clocked by ``clk_core`` and cha
 ``clk_link``, and the chains invert. In shift mode ``scan_en`` and ``test_mode`` are 1, and
 ``scan_en`` is also the test enable of every clock gate. The shift budget is 3.0 ns at every
 port.
+
+-----------------
+9. Hand-off views
+-----------------
+
+``make views`` writes the base revision's views and ``make eco-views`` those of the ECO
+revision, each from its routed database. The views are given in the following table.
+
+======================  ===============================================================
+View                    Contents
+======================  ===============================================================
+``csb_port.gds``        the layout, with the SRAMs as empty cells of their LEF outlines
+``csb_port.lef``        the abstract, pins and obstructions up to M7
+``csb_port_slow.lib``   timing model at SS, 0.63 V, 100 C, on extracted wires
+``csb_port_fast.lib``   timing model at FF, on extracted wires
+``csb_port.v``          the routed netlist, without fill and taps
+``csb_port.spef``       the extracted parasitics
+``csb_port_func.sdc``   functional constraints at the revision's memory-port budget
+``csb_port_shift.sdc``  scan-shift constraints
+======================  ===============================================================
+
+Each timing model is written in a session of its own and without the driving cell of the
+block's constraints, so that the chip's own drivers count once. The SRAM views are typical
+only, so every arc through an SRAM in the models is an estimate. The models leave out the
+block's exceptions that name internal pins, which makes them pessimistic on the reset inputs.
