@@ -7,8 +7,10 @@ later worked further cases through it. Every fault shown with a failing case has
 following table: R1 to R9 from the first review and S1 to S6 from the second, all six of which
 held for the plan. Each fix is part of the specification. A row is closed when its covering
 runs pass. The bench runs and the protocol models passed at commit 4ac8f13, the floorplan
-check and the READY fan-out report come from layout run r03, and the bank count from run r01
-(see runs/). Routed timing of the READY paths is still to be read.
+check and the placed READY fan-out report come from layout run r03, and the bank count from run
+r01 (see runs/). On the routed layout of run r07, with the sign-off command's extraction at
+SS, the READY fan-out paths have 139.9 ps to spare at the base's 420 ps budget and 44.9 ps at
+515 ps.
 
 +---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
 | Finding | Failing case                               | Severity | Fix or reason for none                     | Covering test or run           | Status |
