@@ -49,6 +49,46 @@ set clock_port_names     {clk_core clk_link}
 set port_buffer_cell     BUFx2_ASAP7_75t_L
 set reset_buffer_cell    BUFx6f_ASAP7_75t_L
 
+# Every input that switches needs a buffer at its pin. Inputs that reach
+# buffers alone have one already, and the clocks are left to the tree. Repair
+# can move a load off a port buffer onto the port's own net, so this runs
+# again after each repair.
+proc buffer_input_ports {} {
+  global clock_port_names reset_ports port_buffer_cell reset_buffer_cell buffer_pattern
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] in $clock_port_names} continue
+    set net [$bterm getNet]
+    set unbuffered 0
+    foreach term [$net getITerms] {
+      if {![regexp $buffer_pattern [[[$term getInst] getMaster] getName]]} {
+        set unbuffered 1
+      }
+    }
+    if {!$unbuffered} continue
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    set buffer_cell $port_buffer_cell
+    if {[$bterm getName] in $reset_ports} {
+      set buffer_cell $reset_buffer_cell
+    }
+    set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $buffer_cell \
+      -buffer_name port_buffer -net_name port_net \
+      -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]]
+    # A reset pin has under a tenth of the period for its buffer and the
+    # first stage's setup, so its buffer is a strong one. Repair would fold it
+    # into its own inverter pairs, so it is kept as placed.
+    if {[$bterm getName] in $reset_ports} {
+      set_dont_touch $buffer
+    }
+    incr count
+  }
+  puts "port buffers: $count inputs buffered at their pins"
+  return $count
+}
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

@@ -41,6 +41,7 @@ report_worst_slack -min
 repair_design_free_ports
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
+buffer_input_ports
 detailed_placement -max_displacement $cts_displacement
 check_placement -verbose
 
@@ -87,6 +88,7 @@ foreach corner $corner_names {
 global_route -start_incremental
 repair_timing -setup -setup_margin $routed_setup_margin
 repair_timing -hold -hold_margin $routed_hold_margin
+buffer_input_ports
 detailed_placement -max_displacement $cts_displacement
 check_placement -verbose
 global_route -end_incremental
