@@ -25,12 +25,12 @@ file mkdir $reports_dir
 # ----------------------------------------------------------------------------
 
 # Every placed cell of the base with its master and place, to count the
-# change. Fill and taps are left out.
+# change. Fill, taps and macros are left out.
 set physical_only [list $tap_cell {*}$fill_cells]
 set base_cells [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[lsearch -exact $physical_only [$master getName]] >= 0} continue
+  if {[$master isBlock] || [lsearch -exact $physical_only [$master getName]] >= 0} continue
   lassign [$inst getLocation] x y
   dict set base_cells [$inst getName] [list [$master getName] $x $y]
 }
@@ -262,6 +262,7 @@ set_opt_config -keep_logic 1
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_remap -skip_cell_moves
 repair_timing -hold -hold_margin $eco_hold_margin -skip_last_gasp
+buffer_input_ports
 detailed_placement -max_displacement $eco_displacement
 check_placement -verbose
 global_route -end_incremental
@@ -295,6 +296,7 @@ foreach inst $locked {
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_routed_margin -skip_last_gasp -skip_remap -skip_cell_moves
 repair_timing -hold -hold_margin $eco_hold_margin -skip_last_gasp
+buffer_input_ports
 detailed_placement -max_displacement $eco_displacement
 check_placement -verbose
 global_route -end_incremental
@@ -332,6 +334,7 @@ set resized 0
 set moved 0
 set seen [dict create]
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
   set master [[$inst getMaster] getName]
   if {[lsearch -exact $physical_only $master] >= 0} continue
   set name [$inst getName]
@@ -344,7 +347,8 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   if {$master ne $base_master} {
     incr resized
-  } elseif {$x != $base_x || $y != $base_y} {
+  }
+  if {$x != $base_x || $y != $base_y} {
     incr moved
   }
 }
