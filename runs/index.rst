@@ -11,18 +11,26 @@ Each run that decided something has a record beside this table. Slack is at
 the slow corner, from the stage's own timing report, in ps. A dash marks a
 figure that the stage does not give.
 
-===  =======  =======================  ========  ===  =====  ========  ===  ==========
-Run  Commit   Stage reached            WNS       TNS  Hold   Overflow  DRC  Cell area
-===  =======  =======================  ========  ===  =====  ========  ===  ==========
-r01  --       synthesis                +12 est.  0    --     --        --   9,858 um2
-r02  --       detailed placement       +35.2     0    -7.2   2 tracks  --   11,109 um2
-r03  11a8c0f  detailed placement       +43.4     0    --     6 tracks  --   9,785 um2
-r04  11a8c0f  routed, sign-off timing  +25.7     0    -59.0  0         0    9,785 um2
-r05  077a778  whole sign-off, stopped  +39.1     0    -89.5  --        --   9,785 um2
-===  =======  =======================  ========  ===  =====  ========  ===  ==========
+===  =======  =======================  ========  ======  =====  ========  ===  ==========
+Run  Commit   Stage reached            WNS       TNS     Hold   Overflow  DRC  Cell area
+===  =======  =======================  ========  ======  =====  ========  ===  ==========
+r01  --       synthesis                +12 est.  0       --     --        --   9,858 um2
+r02  --       detailed placement       +35.2     0       -7.2   2 tracks  --   11,109 um2
+r03  11a8c0f  detailed placement       +43.4     0       --     6 tracks  --   9,785 um2
+r04  11a8c0f  routed, sign-off timing  +25.7     0       -59.0  0         0    9,785 um2
+r05  077a778  whole sign-off, stopped  +39.1     0       -89.5  --        --   9,785 um2
+r06  40dfb78  whole sign-off           -2,485    -4,960  +10.2  0         0    12,920 um2
+r07  053a6d8  whole sign-off           +14.2     0       +7.9   0         0    13,177 um2
+r08  38641be  ECO, whole sign-off      +16.9     0       +11.6  0         0    13,226 um2
+r09  eefb397  whole sign-off, PASS     +14.6     0       +7.4   0         0    13,175 um2
+===  =======  =======================  ========  ======  =====  ========  ===  ==========
 
 Hold is the worst over both modes; in r04 and r05 it is in shift mode, and
-functional hold met at every corner. The r01 and r02 netlists came from working-tree RTL between commits, so no
+functional hold met at every corner. From r06 on, WNS and hold are the
+sign-off command's over both modes and every corner (r06's WNS is scan-shift
+setup on the reset pins), DRC counts the deck's judged violations, and cell
+area is the placed standard-cell area that the command reports; r08 is the
+ECO revision built on the r07 base at the 515 ps budget. The r01 and r02 netlists came from working-tree RTL between commits, so no
 commit repeats them exactly; their records give the time of the RTL. Cell
 area is the synthesized standard-cell area, but for r02, which gives it
 after the scan swap.

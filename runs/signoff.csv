@@ -1,16 +1,32 @@
 name,figure,value
 csb_port,bench_capture_gbps,77.17
-csb_port,cell_area_um2,13176.6
+csb_port,cell_area_um2,13175
 csb_port,core_area_um2,72608.7
 csb_port,die_area_um2,75537.5
 csb_port,die_aspect,3.9068
 csb_port,excepted_endpoints,270
 csb_port,exceptions,11
-csb_port,hold_slack_ns,0.007874
+csb_port,hold_slack_ns,0.007355
 csb_port,max_delays_ns,0.938
 csb_port,period_ns,0.938
-csb_port,power_mw,121.581
-csb_port,setup_slack_ns,0.01422
+csb_port,power_mw,121.586
+csb_port,setup_slack_ns,0.014594
 csb_port,synth_cells,59826
 csb_port,timed_endpoints,83826
-csb_port,wire_length_um,878164
+csb_port,wire_length_um,878376
+csb_port-eco,bench_capture_gbps,77.17
+csb_port-eco,cell_area_um2,13226
+csb_port-eco,core_area_um2,72608.7
+csb_port-eco,die_area_um2,75537.5
+csb_port-eco,die_aspect,3.9068
+csb_port-eco,eco_change_pct,1.6939
+csb_port-eco,excepted_endpoints,270
+csb_port-eco,exceptions,11
+csb_port-eco,hold_slack_ns,0.011555
+csb_port-eco,max_delays_ns,0.938
+csb_port-eco,period_ns,0.938
+csb_port-eco,power_mw,121.645
+csb_port-eco,setup_slack_ns,0.016863
+csb_port-eco,synth_cells,59826
+csb_port-eco,timed_endpoints,83826
+csb_port-eco,wire_length_um,911284
