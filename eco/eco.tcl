@@ -281,7 +281,8 @@ detailed_route \
 # ----------------------------------------------------------------------------
 
 # The placement estimate reads the new long wires some 10 ps short, so one
-# round on extracted wires mends what is left. Only the nets that it touches
+# round on extracted wires mends what is left. Sign-off read 15 ps more slew
+# than this extraction on one such wire, so slew keeps a margin here. Only the nets that it touches
 # are routed again.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set spef_file $results_dir/eco_routed.spef
@@ -294,6 +295,7 @@ foreach inst $locked {
   $inst setPlacementStatus LOCKED
 }
 global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_routed_margin -skip_last_gasp -skip_remap -skip_cell_moves
 repair_timing -hold -hold_margin $eco_hold_margin -skip_last_gasp
 buffer_input_ports

@@ -26,5 +26,6 @@ set eco_buffer_inset     1.0
 set eco_displacement     {40 20}
 set eco_setup_margin     15.0
 set eco_routed_margin    5.0
+set eco_slew_margin      10.0
 set eco_hold_cells       HB*
 set eco_hold_margin      4.0
