@@ -15,18 +15,18 @@ csb_port,synth_cells,59826
 csb_port,timed_endpoints,83826
 csb_port,wire_length_um,878376
 csb_port-eco,bench_capture_gbps,77.17
-csb_port-eco,cell_area_um2,13226
+csb_port-eco,cell_area_um2,13224
 csb_port-eco,core_area_um2,72608.7
 csb_port-eco,die_area_um2,75537.5
 csb_port-eco,die_aspect,3.9068
-csb_port-eco,eco_change_pct,1.6939
+csb_port-eco,eco_change_pct,1.71396
 csb_port-eco,excepted_endpoints,270
 csb_port-eco,exceptions,11
-csb_port-eco,hold_slack_ns,0.011555
+csb_port-eco,hold_slack_ns,0.01187
 csb_port-eco,max_delays_ns,0.938
 csb_port-eco,period_ns,0.938
-csb_port-eco,power_mw,121.645
-csb_port-eco,setup_slack_ns,0.016863
+csb_port-eco,power_mw,121.65
+csb_port-eco,setup_slack_ns,0.013046
 csb_port-eco,synth_cells,59826
 csb_port-eco,timed_endpoints,83826
-csb_port-eco,wire_length_um,911284
+csb_port-eco,wire_length_um,911538
