@@ -20,18 +20,18 @@ revision. The method is given in the Camera Speed-Bridge Port Specification, sec
 2. Instance delta
 -----------------
 
-The change to the base, as the sign-off command's frozen check counts it in run r10, is given
+The change to the base, as the sign-off command's frozen check counts it in run r11, is given
 in the following table. A cell that was resized and moved counts in both rows.
 
 =====================  ======
 Cells                  Count
 =====================  ======
-Base, placed           82,129
-Added                  995
+Base, placed           82,149
+Added                  997
 Resized                151
 Moved                  262
 Removed                458
-Added, resized, moved  1.71%
+Added, resized, moved  1.72%
 =====================  ======
 
 The added cells are buffers on the new long wires and hold cells. The moved cells are the
@@ -43,7 +43,7 @@ those buffers. No clock buffer or clock gate changed, and no flip-flop was added
 ---------------------
 
 The memory-port paths at SS and 515 ps, on the sign-off command's extracted parasitics of run
-r10 (``scripts/port_paths.tcl``), have the following setup slack. The worst memory-port
+r11 (``scripts/port_paths.tcl``), have the following setup slack. The worst memory-port
 slack is 43.6 ps, on the WREADY fan-out.
 
 ===============  ========
@@ -52,10 +52,13 @@ Paths            Slack
 WREADY fan-out   +43.6 ps
 AWREADY fan-out  +50.7 ps
 ARREADY fan-out  +46.2 ps
-Other inputs     +61.5 ps
+Other inputs     +61.7 ps
 Outputs          +85.5 ps
 ===============  ========
 
 The base revision has 138.8 ps to spare on the same paths at its 420 ps budget (run r09).
-Hold is met at every corner in both revisions. Figures that rest on the typical-only SRAM
+Hold is met at every corner in both revisions. The revision's whole sign-off
+run (r10) failed only the slew on two pins of one moved net, which the ECO
+script now repairs; the fixed revision passed the slack, electrical and frozen
+checks (run r11), and its whole run is still to be made. Figures that rest on the typical-only SRAM
 views are estimates.

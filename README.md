@@ -9,52 +9,62 @@ and reads frames back; a re-pacer regenerates frame and line packets with
 fresh ECC and contiguous frame numbers, interleaves channels by line, and
 drops whole frames when the memory falls behind. The block is one flat
 ASAP7 level at 1,066 MHz with 20 SRAMs, in a strip about four times as tall
-as it is wide. It is not signed off.
+as it is wide. The base revision is signed off (run r09). The ECO revision,
+which moves the AXI4 read-return pins and raises the memory-port budget, is
+not signed off yet: its whole run (r10) failed one slew item, whose fix
+passed the timing, electrical and frozen checks in run r11, and the whole run
+on the fixed revision is still to be made.
 
-![Placed layout (run r03)](runs/r03_placement.png)
+![Routed layout of the base revision (run r07)](runs/r07_routed.png)
 
 The specification is doc/spec.rst, the ports and registers doc/interface.rst,
 the chip-level rules doc/integration.rst, the review of the plan
-doc/design_review.rst and the protocol models doc/models.rst.
+doc/design_review.rst, the protocol models doc/models.rst and the ECO
+revision note doc/eco.rst. The RTL is frozen at commit 29e6414.
 
 ## Targets and results
 
 The following table compares the specification's targets with the measured
 figures. Each figure names the run that gave it; runs/index.rst lists the
-runs.
+runs. Timing is the sign-off command's, on extracted parasitics with 5% OCV.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Base revision | ECO revision |
 |---|---|---|---|
-| Core clock setup, SS with OCV | 1,066 MHz (0.938 ns) | +25.7 ps (sign-off timing, extracted) | r04 |
-| Hold, func, every corner | at least 0 | +9.8 ps at FF | r04 |
-| Hold, scan shift | at least 0 | -59.0 ps at SS on the reset pins (pending) | r04 |
-| Link clock setup | 250 MHz | met in both modes | r04 |
-| Memory-port budget, closed in the base | 420 ps and 515 ps | laid out against 515 ps; READY fan-out +133 ps at 515 ps | r03, r04 |
-| Port-register skew | within 30 ps | 19.5 ps | r04 |
-| Clock-pin slew at TT | at most 60 ps | 27.4 ps | r04 |
-| Capture throughput | at least 72 Gb/s | 77.17 Gb/s (bench workload) | r05 |
-| Size | about 50,000 cells, 20 SRAMs | 59,846 cells synthesized, 20 SRAMs | r03 |
-| SLVT share | at most 28% of cells | 0% | r04 |
-| Outline | strip about 4:1, 48% start | 3.91:1, 48.0% at the floorplan | r03 |
-| Routing layers | M1 to M7 | M1 to M7, 0 overflow, 0 router violations | r04 |
-| Static IR drop | 3% per rail | 1.01% VDD, 0.95% VSS (estimate) | r05 |
-| Coverage | 90% of lines and branches | 99.3% and 98.1% | r05 |
-| Sign-off | SIGNOFF PASS | not reached; see signoff/pending | r05 |
+| Core clock setup, SS | 1,066 MHz (0.938 ns) | +14.6 ps (r09) | +12.3 ps (r11) |
+| Hold, both modes, every corner | at least 0 | +7.4 ps at FF (r09) | +11.9 ps at FF (r11) |
+| Link clock setup | 250 MHz | met in both modes (r09) | met in both modes (r11) |
+| Scan shift setup, SS | 100 MHz | +659.0 ps (r09) | +659.0 ps (r11) |
+| Memory-port budget | 420 ps base, 515 ps ECO | met at 420 ps, +138.8 ps worst (r09) | met at 515 ps, +43.6 ps worst (r11) |
+| Port-register skew | within 30 ps | 22.4 ps (r09) | 22.2 ps (r10) |
+| Clock-pin slew at TT | at most 60 ps | 31.7 ps (r09) | 32.5 ps (r10) |
+| ECO change | at most 3% of cells | | 1.72% (997 added, 151 resized, 262 moved, r11) |
+| ECO clock tree, macros, other pins | unchanged | | unchanged, frozen check (r11) |
+| Capture throughput | at least 72 Gb/s | 77.17 Gb/s (bench workload, r09) | same RTL |
+| Size | about 50,000 cells, 20 SRAMs | 59,826 cells synthesized, 20 SRAMs (r09) | same netlist logic |
+| SLVT share | at most 28% of cells | 0% (r09) | 0% (r11) |
+| Outline | strip about 4:1, 48% start | 3.91:1, 48.0% at the floorplan, 51.3% routed (r09) | same outline |
+| Routing layers | M1 to M7 | 0 violations (r09) | 0 violations (r10) |
+| Static IR drop | 3% per rail | 1.19% (r09, estimate) | 1.18% (r10, estimate) |
+| Coverage | 90% of lines and branches | 99.3% and 98.1% (r09) | same bench |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (r09) | SIGNOFF FAIL on one slew item (r10); fixed, r11 partial run passes |
+
+IR drop and every path through an SRAM rest on the SRAMs' typical-only views
+and stated power, so those figures are estimates.
 
 ## Status
 
-The design is not signed off. Closed: the specification, interface and
-review table; the Murphi models (`make model`, outside CI); the RTL of every
-unit at full size; the self-checking bench, whose eleven runs pass with
-coverage and mutants passing; synthesis; floorplan, scan, power grid and
-placement; clock trees, routing with no overflow or router violation, and
-the GDS merge; functional timing at every corner.
+Both revisions are routed to GDS. The base is signed off by `signoff`
+(SIGNOFF PASS, run r09), and the project's scan-shift, four-state and SLVT
+checks pass on both routed netlists. The ECO revision passed every check of
+its whole run (r10) but the slew on two pins of one moved net; the fixed
+revision passed slack, electrical and frozen (r11), and its whole run is the
+one row of signoff/pending.
 
-Open, each with its figure in signoff/pending: hold in scan shift on the
-two reset pins; LVS, DRC and the routing check, which the first whole
-sign-off run (r05) did not finish on one database; the crossings entry fixed
-after r05; the project's scan-shift and four-state checks on the routed
-netlist. The RTL is not frozen yet, and the ECO revision is not built.
+Open weaknesses: the reset crossing from `rst_core_n` has only 14.6 ps at SS
+in the base, because its bound counts the reset input delay from the mean
+clock arrival; most cells are RVT although the plan names LVT flip-flops;
+the scan-shift hold check into the other domain's reset synchronizer is
+waived, with its reason in constraints/shift.sdc.
 
 ## Building and testing
 
@@ -65,9 +75,12 @@ The test command, which CI runs, is
 It runs the sign-off command's lock, design, bench and mutant checks, the
 flow through detailed placement, the floorplan check, the equivalence check
 of the placed netlist against the RTL, and the early sign-off of the placed
-DEF. `make signoff` runs the whole sign-off; `make model` runs the protocol
-models; `make checks` runs the project's own checks (scan shift, unknown
-outputs, SLVT share) on the placed design.
+DEF. `make signoff` rebuilds both revisions to GDS and runs the sign-off
+command and the project's own checks (scan shift, unknown outputs, SLVT
+share) on each; `make signoff-base` and `make signoff-eco` run one revision.
+`make eco` builds the ECO revision on the base's routed database, `make
+views` and `make eco-views` write the hand-off views (GDS, LEF, Liberty,
+netlist, SPEF, SDC), and `make model` runs the protocol models.
 
 Build results go to `build/`, which may be a link to a cache folder.
 
