@@ -13,7 +13,7 @@ Run r10, ECO revision on the r09 base
 ``make eco`` at commit a1aa8a4 on the routed base of run r09, then
 ``signoff run signoff/csb_port_eco.toml --record`` from 03:30 to 05:07, beside
 run r09. The project's own checks and the equivalence of the routed netlist
-against the RTL (``make eqcheck-eco``) ran on the same layout and passed.
+against the RTL (``make equivalence-eco``) ran on the same layout and passed.
 
 2. Verdicts
 ===========

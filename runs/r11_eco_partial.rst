@@ -13,7 +13,7 @@ Run r11, ECO slew fix, partial sign-off
 ``make eco`` at commit 8634c54 on the r09 base, then ``signoff run
 signoff/csb_port_eco.toml --only slack,electrical,frozen`` from 05:11 to 05:27.
 The project's own checks (16 chains with 0 wrong bits, four-state runs, 0%
-SLVT of 82,688 cells) and ``make eqcheck-eco`` (equivalent) ran on the same
+SLVT of 82,688 cells) and ``make equivalence-eco`` (equivalent) ran on the same
 layout. A whole run did not fit in the time left, so the other checks rest on
 run r10, whose layout differs by two buffers and four resized cells.
 
