@@ -22,7 +22,16 @@ SYNTH_DIR     = build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/csb_port.v
 CONSTRAINTS   = constraints/func.sdc constraints/ports.tcl constraints/crossings.tcl
 
-$(SYNTH_NETLIST): tools/synth.tcl $(CONSTRAINTS) $(RTL_FILES)
+# Synthesis is redone when the content of its inputs changes, not their dates
+SYNTH_INPUTS  = tools/synth.tcl $(CONSTRAINTS) $(RTL_FILES)
+
+$(SYNTH_DIR)/csb_port.stamp: FORCE
+	@mkdir -p $(SYNTH_DIR)
+	@sha256sum $(SYNTH_INPUTS) > $@.new
+	@echo "tool $(SYNTH_TOOL) threads $(TOOL_THREADS)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $@ changed"; fi
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/csb_port.stamp
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) \
 	  > $(SYNTH_DIR)/csb_port.log 2>&1 || { tail -30 $(SYNTH_DIR)/csb_port.log; exit 1; }
