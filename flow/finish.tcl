@@ -25,6 +25,57 @@ global_connect
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
+# Port cell names
+# ----------------------------------------------------------------------------
+
+# The buffer at each input pin and the chain of hold delay cells behind it
+# take the port's name: port_<port> and port_<port>_hold<k>, with brackets as
+# underscores. A later change to one interface's pins can then name exactly
+# the cells it may touch.
+set hold_cell_pattern HB*
+proc port_cell_name {port} {
+  return "port_[string map {[ _ ] {}} $port]"
+}
+
+proc single_load_inst {net} {
+  set loads {}
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} {
+      lappend loads [$term getInst]
+    }
+  }
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  return [lindex $loads 0]
+}
+
+set block   [ord::get_db_block]
+set renamed 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+  if {[$bterm getName] in $clock_port_names} continue
+  set inst [single_load_inst [$bterm getNet]]
+  if {$inst eq "" || ![regexp $buffer_pattern [[$inst getMaster] getName]]} continue
+  set base [port_cell_name [$bterm getName]]
+  if {![$inst rename $base]} {
+    error "port cell names: $base is taken"
+  }
+  incr renamed
+  set index 0
+  set load [single_load_inst [[$inst findITerm Y] getNet]]
+  while {$load ne "" && [string match $hold_cell_pattern [[$load getMaster] getName]]} {
+    if {![$load rename ${base}_hold$index]} {
+      error "port cell names: ${base}_hold$index is taken"
+    }
+    incr renamed
+    incr index
+    set load [single_load_inst [[$load findITerm Y] getNet]]
+  }
+}
+puts "port cell names: $renamed cells named after their input port"
+
+# ----------------------------------------------------------------------------
 # Final checks
 # ----------------------------------------------------------------------------
 

@@ -103,3 +103,8 @@ figure = "die_aspect"
 value  = "die_height_um / die_width_um"
 min    = 3.6
 max    = 4.4
+
+# Outline at the specified 48% starting utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max    = 76000.0

@@ -2,9 +2,18 @@
 # csb_port_eco.toml : sign-off configuration of the ECO revision
 # ----------------------------------------------------------------------------
 
-include = ["signoff/csb_port.limits.toml", "signoff/csb_port.common.toml"]
+include = [
+  "signoff/csb_port_eco.limits.toml",
+  "signoff/csb_port.limits.toml",
+  "signoff/csb_port.common.toml",
+]
 name    = "csb_port-eco"
 design  = "design.json"
+
+# Memory-port delay that the functional SDC writes; its budget is in the
+# ECO revision's limits file
+[vars]
+axi_delay_ps = "515"
 
 [files]
 synth = "build/synth/csb_port.v"
@@ -18,23 +27,11 @@ gds   = "build/eco/final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
-vars = { AXI_DELAY_PS = "515" }
+vars = { AXI_DELAY_PS = "$axi_delay_ps" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Memory-port budget
-# ----------------------------------------------------------------------------
-
-[[timing.port]]
-name      = ["m_axi_*"]
-modes     = ["func"]
-input_ns  = [0.0, 0.515]
-output_ns = [0.0, 0.515]
-driver    = "BUFx2_ASAP7_75t_L"
-load_ff   = 4.0
 
 # ----------------------------------------------------------------------------
 # Frozen base
@@ -43,8 +40,8 @@ load_ff   = 4.0
 [frozen]
 start  = "build/flow/final.def"
 keep   = ["ports", "clock_tree", "logic", "placement", "pins", "outline"]
-except = ["m_axi_r*", "port_buffer*", "hold*"]
-reason = "the read-return pins move to the northern half of the east edge, the port buffers behind them follow, and the hold delay cells that the base put behind those buffers are removed"
+except = ["m_axi_r*", "port_m_axi_r*"]
+reason = "the read-return pins move to the northern half of the east edge; the base names the buffer at each input pin and the hold delay cells behind it after the port (port_<port>, port_<port>_hold<k>), and of those only the read-return ports' buffers follow their pins and their hold cells are removed"
 
 # ----------------------------------------------------------------------------
 # Goals
