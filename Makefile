@@ -14,7 +14,7 @@ include eco/eco.mk
 include tools/checks.mk
 -include murphi/model.mk
 
-.PHONY: all test ci verify bench mutants early signoff signoff-base signoff-eco final-checks eco-checks clean
+.PHONY: all test ci verify bench mutants early early-eco signoff signoff-base signoff-eco final-checks eco-checks clean
 
 all: detail_place
 
@@ -24,7 +24,7 @@ all: detail_place
 
 # The test command of the README: bench, coverage and mutants, flow to placement, the
 # floorplan check, equivalence of the placed netlist and early sign-off.
-test ci: verify flow-check equivalence-placed early
+test ci: verify flow-check equivalence-placed early early-eco
 
 verify:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(OUT)/verify
@@ -37,6 +37,11 @@ mutants:
 
 early: $(FLOW_DIR)/3_detail.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/3_detail.def --out $(OUT)/early
+
+# The ECO revision's constraints against its own budget, on the base's placed
+# DEF, since the ECO's pins do not change what the constraints name
+early-eco: $(FLOW_DIR)/3_detail.odb
+	$(SIGNOFF) run $(ECO_CONFIG) --early $(FLOW_DIR)/3_detail.def --out $(OUT)/early-eco
 
 # ----------------------------------------------------------------------------
 # Sign-off

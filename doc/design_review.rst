@@ -10,7 +10,8 @@ runs pass. The bench runs and the protocol models passed at commit 4ac8f13, the 
 check and the placed READY fan-out report come from layout run r03, and the bank count from run
 r01 (see runs/). On the routed layout of run r07, with the sign-off command's extraction at
 SS, the READY fan-out paths have 139.9 ps to spare at the base's 420 ps budget and 44.9 ps at
-515 ps.
+515 ps. Rows C1 and C2 are faults later found in the ECO revision's sign-off configuration,
+each with a failing case and the runs that cover its fix.
 
 +---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
 | Finding | Failing case                               | Severity | Fix or reason for none                     | Covering test or run           | Status |
@@ -105,4 +106,16 @@ SS, the READY fan-out paths have 139.9 ps to spare at the base's 420 ps budget a
 |         | sized for 1,080. Lines from 1,081 on       |          | not written and drops its frame, and       |                                |        |
 |         | overwrite the next buffer's stored frame,  |          | CAP_DROPS counts it.                       |                                |        |
 |         | which then replays without an error.       |          |                                            |                                |        |
++---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
+| C1      | The ECO revision's 515 ps memory-port      | medium   | The 515 ps entry is in a limits file of    | early runs of the ECO          | closed |
+|         | entry stood after the included block       |          | the ECO revision's own, included ahead of  | configuration at 515 ps (pass) |        |
+|         | limits. The first matching entry binds, so |          | the block's, and CI runs the ECO           | and 420 ps (fail), run r12;    |        |
+|         | the block's 420 ps held, and an ECO SDC    |          | configuration's early check on every       | release run r13                |        |
+|         | still at 420 ps would have passed.         |          | landing.                                   |                                |        |
++---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
+| C2      | The frozen check's exception named every   | medium   | The base names each input pin's buffer and | frozen check, runs r12 and r13 | closed |
+|         | hold cell (``hold*``, 12,677 in the base), |          | the hold cells behind it after the port,   |                                |        |
+|         | where the ECO may touch only the 479 at    |          | and the exception names only the           |                                |        |
+|         | and behind the read-return pins, so a hold |          | read-return pins and their cells           |                                |        |
+|         | cell changed elsewhere would have passed.  |          | (``m_axi_r*``, ``port_m_axi_r*``).         |                                |        |
 +---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+

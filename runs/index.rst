@@ -25,6 +25,7 @@ r08  38641be  ECO, whole sign-off      +16.9     0       +11.6  0         0    1
 r09  eefb397  whole sign-off, PASS     +14.6     0       +7.4   0         0    13,175 um2
 r10  a1aa8a4  ECO, whole sign-off      +13.0     0       +11.9  0         0    13,224 um2
 r11  8634c54  ECO, partial sign-off    +12.3     0       +11.9  --        --   --
+r12  afae584  ECO, partial sign-off    +12.3     0       +11.9  --        --   --
 ===  =======  =======================  ========  ======  =====  ========  ===  ==========
 
 Hold is the worst over both modes; in r04 and r05 it is in shift mode, and
