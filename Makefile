@@ -83,3 +83,23 @@ eco-checks: $(ECO_DIR)/final.def
 
 clean:
 	rm -rf build/*/
+
+# ----------------------------------------------------------------------------
+# Layout pictures
+# ----------------------------------------------------------------------------
+
+# Both revisions with cells coloured by unit and pins by interface, at the
+# run records' width and small for the README. PICTURE_RUN names the run.
+PICTURE_DIR ?= build/pictures
+PICTURE_RUN ?= $(shell git rev-parse --short HEAD)
+PICTURE_CMD  = $(GDS_PYTHON) scripts/dataflow_picture.py --lef $(GDS_LEFS)
+
+.PHONY: pictures
+pictures: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(ECO_DIR)/final.def $(ECO_DIR)/final.v
+	@mkdir -p $(PICTURE_DIR)
+	$(PICTURE_CMD) --def $(FLOW_DIR)/final.def --netlist $(FLOW_DIR)/final.v --width 600 \
+	  --title "csb_port base, $(PICTURE_RUN)" --out $(PICTURE_DIR)/base.png
+	$(PICTURE_CMD) --def $(ECO_DIR)/final.def --netlist $(ECO_DIR)/final.v --width 600 \
+	  --title "csb_port ECO, $(PICTURE_RUN)" --out $(PICTURE_DIR)/eco.png
+	$(PICTURE_CMD) --def $(FLOW_DIR)/final.def --netlist $(FLOW_DIR)/final.v --width 260 \
+	  --title "base, $(PICTURE_RUN)" --out $(PICTURE_DIR)/base_small.png
