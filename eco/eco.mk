@@ -24,8 +24,11 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/gds.py
 	  --lef $(GDS_LEFS) --gds $(GDS_CELLS) --allow-empty $(GDS_ALLOW_EMPTY) \
 	  > $(ECO_DIR)/logs/final_gds.log 2>&1 || { tail -20 $(ECO_DIR)/logs/final_gds.log; exit 1; }
 
-.PHONY: eco eco-views
+.PHONY: eco eco-views eco-views-load
 eco: $(ECO_DIR)/final.def $(ECO_DIR)/final.gds
 
 eco-views: $(ECO_DIR)/final.def $(ECO_DIR)/final.gds
 	$(MAKE) --no-print-directory views VIEW_SOURCE=$(ECO_DIR) VIEW_BUDGET=$(ECO_BUDGET)
+
+eco-views-load:
+	$(MAKE) --no-print-directory views-load VIEW_SOURCE=$(ECO_DIR) VIEW_BUDGET=$(ECO_BUDGET) VIEW_RETURN=north

@@ -114,3 +114,31 @@ views: $(VIEW_DIR)/csb_port.lef $(VIEW_DIR)/csb_port.spef \
 	cp $(VIEW_SOURCE)/final.v $(VIEW_DIR)/csb_port.v
 	cp $(VIEW_SOURCE)/final.gds $(VIEW_DIR)/csb_port.gds
 	ls -l $(VIEW_DIR)
+
+# ----------------------------------------------------------------------------
+# Views loaded as at the chip
+# ----------------------------------------------------------------------------
+
+# The views read into a wrapper top, one session a corner and mode, and the
+# GDS opened with the kit's cells. These check what make views wrote and
+# rebuild nothing.
+VIEW_LOAD_DIR ?= $(VIEW_SOURCE)/views_load
+VIEW_RETURN   ?= south
+VIEW_LOADS     = $(foreach corner,slow fast,$(foreach mode,func shift,$(VIEW_LOAD_DIR)/$(corner)_$(mode).log))
+
+$(VIEW_LOAD_DIR)/%.log: FORCE
+	@mkdir -p $(VIEW_LOAD_DIR)
+	VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$(firstword $(subst _, ,$*)) VIEW_MODE=$(lastword $(subst _, ,$*)) \
+	  VIEW_EXPECT_RETURN=$(VIEW_RETURN) VIEW_BUDGET=$(if $(filter %_shift,$*),3000,$(VIEW_BUDGET)) \
+	  VIEW_WORK=$(VIEW_LOAD_DIR)/$* $(OPENROAD) -no_splash -exit scripts/load_views.tcl > $@ 2>&1 \
+	  || { grep FAIL $@; tail -1 $@; exit 1; }
+	@tail -1 $@
+
+$(VIEW_LOAD_DIR)/gds.log: FORCE
+	@mkdir -p $(VIEW_LOAD_DIR)
+	$(GDS_PYTHON) scripts/load_gds.py --views $(VIEW_DIR) --tech $(KLAYOUT_TECH) > $@ 2>&1 \
+	  || { grep FAIL $@; tail -1 $@; exit 1; }
+	@tail -1 $@
+
+.PHONY: views-load
+views-load: $(VIEW_LOADS) $(VIEW_LOAD_DIR)/gds.log
