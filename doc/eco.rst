@@ -8,57 +8,96 @@ Camera Speed-Bridge Port ECO Revision Note
 
 The ECO revision follows the memory subsystem's revised floorplan. Its 265 read-return pins
 (``m_axi_rid``, ``m_axi_rdata``, ``m_axi_rresp``, ``m_axi_rlast``, ``m_axi_rvalid`` and
-``m_axi_rready``) stand in the northern half of the east edge, from 273.6 to 540.7 um, between
-the write-channel pins. Its memory-port budget is 515 ps on every input and output. The RTL,
-the netlist's logic, the macros, the clock tree and every other pin are those of the base
-revision. The method is given in the Camera Speed-Bridge Port Specification, section 7.8.
+``m_axi_rready``) stand in the northern half of the east edge, between the write-channel pins.
+Its memory-port budget is 515 ps on every input and output. The RTL, the netlist's logic, the
+macros, the clock tree and every other pin are those of the base revision. The method is given
+in the Camera Speed-Bridge Port Specification, section 7.8.
 
-``make eco`` builds the revision from the base's routed database (``eco/eco.tcl``), and
-``make signoff-eco`` signs it off with ``signoff/csb_port_eco.toml``.
+``make eco`` builds the revision from the base's routed database, and ``make signoff-eco``
+signs it off with its own configuration. All figures in this note come from the release run
+r13, unless another run is named.
+
+-------
+2. Pins
+-------
+
+The moved pins are on M4 of the east edge. Their positions in each revision, read from the
+revisions' abstracts, are given in the following table.
+
+========  ================================  =================
+Revision  ``m_axi_r*``, um from the south    Share of the edge
+========  ================================  =================
+Base      0.78 to 257.48                    0.001 to 0.474
+ECO       274.14 to 540.73                  0.505 to 0.995
+========  ================================  =================
+
+In the ECO revision the pins are spread evenly over the northern half from 2 um above
+mid-height, each on a free M4 track at least three tracks from every pin that stays, in the
+order of their registers' height. Ten of them (``m_axi_rid``, ``m_axi_rvalid``,
+``m_axi_rresp``, ``m_axi_rlast`` and two data bits) lie between 274.1 and 282.5 um, inside the
+span of ``clk_core`` and ``rst_core_n`` but clear of both pins. Every other pin is where the
+base has it.
 
 -----------------
-2. Instance delta
+3. Instance delta
 -----------------
 
-The change to the base, as the sign-off command's frozen check counts it in run r11, is given
-in the following table. A cell that was resized and moved counts in both rows.
+The change to the base, as the sign-off command's frozen check counts it, is given in the
+following table. A cell that was resized and moved counts in both rows.
 
-=====================  ======
-Cells                  Count
-=====================  ======
-Base, placed           82,149
-Added                  997
-Resized                151
-Moved                  262
-Removed                458
-Added, resized, moved  1.72%
-=====================  ======
+===============================  ======
+Cells                            Count
+===============================  ======
+Base, placed                     82,149
+Added                            991
+Resized                          151
+Moved                            262
+Removed                          458
+Added, resized, moved            1.71%
+Added, resized, moved, removed   2.27%
+===============================  ======
 
+The goal of at most 3% counts added, resized and moved cells, and 1.71% is measured against it.
 The added cells are buffers on the new long wires and hold cells. The moved cells are the
-port buffers, which follow their pins. The removed cells are the base's hold cells behind
-those buffers. No clock buffer or clock gate changed, and no flip-flop was added.
+port buffers of the read-return inputs, which follow their pins, and 21 of them were hold
+cells of the base that became port buffers again. The removed cells are the base's hold cells
+behind those buffers. No clock buffer or clock gate changed, and no flip-flop was added.
+
+The base names each input pin's buffer ``port_<port>`` and the hold cells behind it
+``port_<port>_hold<k>``. The frozen check holds ports, clock tree, logic, placement, pins and
+outline to the base, and excuses only the read-return pins and the cells named after them
+(``m_axi_r*``, ``port_m_axi_r*``). Its items are given in the following table.
+
+==========  =======================================================
+Item        Result
+==========  =======================================================
+ports       0 changes
+clock_tree  0 changes
+logic       0 changes
+placement   0 changes beyond the 720 that the exception allows
+pins        0 changes beyond the 265 that the exception allows
+outline     0 changes
+listed      every excepted name matches a change
+==========  =======================================================
 
 ---------------------
-3. Memory-port timing
+4. Memory-port timing
 ---------------------
 
-The memory-port paths at SS and 515 ps, on the sign-off command's extracted parasitics of run
-r11 (``scripts/port_paths.tcl``), have the following setup slack. The worst memory-port
-slack is 43.6 ps, on the WREADY fan-out.
+The memory-port paths at SS, on the sign-off command's extracted parasitics of each revision
+(``scripts/port_paths.tcl``), have the setup slack given in the following table.
 
-===============  ========
-Paths            Slack
-===============  ========
-WREADY fan-out   +43.6 ps
-AWREADY fan-out  +50.7 ps
-ARREADY fan-out  +46.2 ps
-Other inputs     +61.7 ps
-Outputs          +85.5 ps
-===============  ========
+===============  ============  ============
+Paths            Base, 420 ps  ECO, 515 ps
+===============  ============  ============
+WREADY fan-out   +138.8 ps     +43.6 ps
+AWREADY fan-out  +160.5 ps     +50.7 ps
+ARREADY fan-out  +146.5 ps     +46.2 ps
+Other inputs     +165.7 ps     +61.7 ps
+Outputs          +239.0 ps     +85.5 ps
+===============  ============  ============
 
-The base revision has 138.8 ps to spare on the same paths at its 420 ps budget (run r09).
-Hold is met at every corner in both revisions. The revision's whole sign-off
-run (r10) failed only the slew on two pins of one moved net, which the ECO
-script now repairs; the fixed revision passed the slack, electrical and frozen
-checks (run r11), and its whole run is still to be made. Figures that rest on the typical-only SRAM
-views are estimates.
+The worst memory-port slack of the ECO revision is +43.6 ps, on the WREADY fan-out, which
+drives the load enable of the 290 W output registers. The base has 43.8 ps on the same paths
+at 515 ps, so the ECO keeps the base's margin. Hold is met at every corner in both revisions.
+Figures that rest on the typical-only SRAM views are estimates.

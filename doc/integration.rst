@@ -13,10 +13,11 @@ SDC, for the base revision and for the ECO revision. The ports, packet formats a
 are specified in the Camera Speed-Bridge Port Interface, and the behaviour behind them in the
 Camera Speed-Bridge Port Specification.
 
-The block is a strip of 139.05 x 543.24 um (layout run r07). Cameras connect
+The block is a strip of 139.05 x 543.24 um (75,537.5 um2) in both revisions. Cameras connect
 on the west edge, the memory subsystem on the east edge and the emulator link on the north
 edge. Test ports are on the south edge. The camera inputs have a 330 ps budget, so the PHY
-adapters must abut the west edge. The link ports have 1.6 ns.
+adapters must abut the west edge. Every figure in these notes comes from the release run r13
+at commit afae584, unless another run is named.
 
 ---------
 2. Clocks
@@ -89,70 +90,175 @@ two copies have separate links, so their output VCs may repeat between them.
 6. Edges and pin order
 ----------------------
 
-East and west pins are on M4, north and south pins on M5. The order of the pin groups on each
-edge is given in the following table, as a share of the edge from its south or west end.
-Within a group the positions are chosen by the pin placer and recorded in each revision's LEF.
+East and west pins are on M4, north and south pins on M5. The pins of each interface, as the
+revisions' abstracts place them, are given in the following table in um from the south end
+(east and west) or the west end (north and south). Within its span the pin placer puts each
+pin near its loads, and each revision's LEF records the exact positions.
 
-=====  ============  ============================================================
-Edge   Span          Pins
-=====  ============  ============================================================
-west   0 to 1        ``cam0_`` to ``cam3_``, camera 0 at the south, each in its own quarter
-east   0 to 0.48     ``m_axi_ar*`` and ``m_axi_r*`` (base revision)
-east   0.48 to 0.52  ``clk_core``, ``rst_core_n``
-east   0.52 to 1     ``m_axi_aw*``, ``m_axi_w*``, ``m_axi_b*``, and ``m_axi_r*`` in the ECO revision
-north  0 to 1        ``link_tx_*``, ``link_rx_*``, with ``clk_link`` and ``rst_link_n`` at 0.40 to 0.60
-south  0 to 1        ``scan_in[i]`` and ``scan_out[i]`` in pairs by index, ``scan_en`` and ``test_mode`` at 0.40 to 0.60
-=====  ============  ============================================================
+========================================  =====  ================  ================
+Pins                                      Edge   Base              ECO
+========================================  =====  ================  ================
+``cam0_*``                                west   86.80 to 135.76   same
+``cam1_*``                                west   148.52 to 184.52  same
+``cam2_*``                                west   271.69 to 274.96  same
+``cam3_*``                                west   407.44 to 410.70  same
+``m_axi_r*`` (265 pins)                   east   0.78 to 257.48    274.14 to 540.73
+``m_axi_ar*``                             east   148.91 to 260.75  same
+``rst_core_n``, ``clk_core``              east   270.64, 271.64    same
+``m_axi_aw*``                             east   282.54 to 458.03  same
+``m_axi_w*``                              east   285.90 to 336.20  same
+``m_axi_b*``                              east   285.32 to 541.84  same
+``link_*``                                north  4.14 to 76.14     same
+``rst_link_n``, ``clk_link``              north  55.69, 55.79      same
+``scan_in[i]``, ``scan_out[i]``           south  3.85 to 135.23    same
+``test_mode``, ``scan_en``                south  55.69, 65.58      same
+========================================  =====  ================  ================
 
-The ECO revision follows the memory subsystem's revised floorplan. It moves the 265 read-return
-pins (``m_axi_rid``, ``m_axi_rdata``, ``m_axi_rresp``, ``m_axi_rlast``, ``m_axi_rvalid`` and
-``m_axi_rready``) from the southern to the northern half of the east edge, between the write
-pins. The ``m_axi_ar*`` pins, the other edges' pins and the macros stay where they are.
+The ECO revision follows the memory subsystem's revised floorplan. It moves the read-return
+pins from the southern to the northern half of the east edge, between the write pins, and
+holds every other pin and the macros where they are. Its ECO note gives the method and the
+instance delta.
+
+---------------
+7. Port budgets
+---------------
+
+Every port budget counts from the mean clock arrival at the block's port registers, inputs
+and outputs alike, with 0 ps as the least delay. The budgets by mode are given in the
+following table.
+
+=======================================  =============  ============  ==========
+Ports                                    Clock          Func          Shift
+=======================================  =============  ============  ==========
+``cam*``                                 ``clk_core``   330 ps        3.0 ns
+``m_axi_*``, base revision               ``clk_core``   420 ps        3.0 ns
+``m_axi_*``, ECO revision                ``clk_core``   515 ps        3.0 ns
+``link_*``                               ``clk_link``   1.6 ns        3.0 ns
+resets, ``scan_*``, ``test_mode``        own clock      470 ps        3.0 ns
+=======================================  =============  ============  ==========
+
+In shift mode both clock ports carry the 10 ns scan clock. The budgets in the delivered SDC
+name an internal register's clock pin as the reference of each port delay, so that SDC is the
+block's own and cannot be read at the chip as it stands. Loaded as a macro, the models give
+the slack at the block's pins that is given in the following table, at the revision's budget
+(``make views-load`` and ``make eco-views-load``, worst of setup and hold in ps).
+
+==============  ==========  ==========  ==========  ==========
+Interface       Base, SS    Base, FF    ECO, SS     ECO, FF
+==============  ==========  ==========  ==========  ==========
+Read return     +47.4       +8.0        +22.2       +15.8
+Read address    +73.3       +19.9       +37.2       +19.7
+Write           +64.6       +19.8       +29.1       +20.5
+Cameras         +52.7       +18.6       +52.7       +18.6
+Link            +61.3       +19.3       +61.2       +19.3
+Resets          +64.9       +21.0       +65.5       +21.4
+Test            +72.3       +20.2       +65.3       +20.9
+==============  ==========  ==========  ==========  ==========
 
 --------------------
-7. Power and IR drop
+8. Power and IR drop
 --------------------
 
 The block's supply pins are its vertical M7 straps (VDD and VSS at 10.8 um pitch), and nothing
 in the block is routed above M7. The chip's grid connects to them from above. For analysis the
-banks take 2.0 mW each and the four smaller macros 0.8 mW each, 35.2 mW per copy. In the workload run
-the sign-off command read 121.4 mW at TT for the whole block (run r06), of which 96.5 mW come
-from the SRAMs' own power tables, which are typical only, so the figure is an estimate.
+banks take 2.0 mW each and the four smaller macros 0.8 mW each, 35.2 mW per copy. In the
+workload run the sign-off command read 121.6 mW at TT for either revision, of which 96.5 mW
+come from the SRAMs. The SRAMs' power tables are typical only, so the figure is an estimate.
 
 Static IR drops add across the hierarchy, so the chip's limit is shared between the levels.
-The block holds its own drop to 3% per rail, measured from its M7 pins. The chip's grid must
+The block holds its own drop to 3% per rail, measured from its M7 pins, and used
+1.19% (8.3 mV) of it in the base and 1.18% in the ECO revision (estimates). The chip's grid must
 hold the drop from the chip's supply to those pins within the chip's limit less 3%.
 
 -------
-8. Test
+9. Test
 -------
 
-The block has 16 scan chains. Chains 0 to 14 are clocked by ``clk_core`` and chain 15 by
-``clk_link``, and the chains invert. In shift mode ``scan_en`` and ``test_mode`` are 1, and
-``scan_en`` is also the test enable of every clock gate. The shift budget is 3.0 ns at every
-port.
+The block has 16 scan chains, stitched by location, whose lengths are given in the following
+table. Every scan flip-flop inverts, so only chain 14, of odd length, delivers its input
+inverted at its output.
 
------------------
-9. Hand-off views
------------------
+========  ============  ======  ===================================
+Chains    Clock         Length  Ports
+========  ============  ======  ===================================
+0 to 13   ``clk_core``  1,262   ``scan_in[i]``, ``scan_out[i]``
+14        ``clk_core``  1,263   ``scan_in[14]``, ``scan_out[14]``
+15        ``clk_link``  450     ``scan_in[15]``, ``scan_out[15]``
+========  ============  ======  ===================================
+
+In shift mode ``scan_en`` and ``test_mode`` are 1, and ``scan_en`` is also the test enable of
+every clock gate. A scan shift through every chain of each revision's routed netlist (16
+chains, 0 wrong bits) is part of ``make signoff``.
+
+------------------
+10. Hand-off views
+------------------
 
 ``make views`` writes the base revision's views and ``make eco-views`` those of the ECO
-revision, each from its routed database. The views are given in the following table.
+revision, each from its routed database of the release run. The views are given in the
+following table.
 
 ======================  ===============================================================
-View                    Contents
+View                    Made from
 ======================  ===============================================================
-``csb_port.gds``        the layout, with the SRAMs as empty cells of their LEF outlines
-``csb_port.lef``        the abstract, pins and obstructions up to M7
-``csb_port_slow.lib``   timing model at SS, 0.63 V, 100 C, on extracted wires
-``csb_port_fast.lib``   timing model at FF, on extracted wires
-``csb_port.v``          the routed netlist, without fill and taps
-``csb_port.spef``       the extracted parasitics
-``csb_port_func.sdc``   functional constraints at the revision's memory-port budget
-``csb_port_shift.sdc``  scan-shift constraints
+``csb_port.gds``        the routed DEF merged with the kit's cell layouts
+``csb_port.lef``        the routed database, abstract with pins and obstructions up to M7
+``csb_port_slow.lib``   the routed database, SPEF and func constraints at SS, 0.63 V, 100 C
+``csb_port_fast.lib``   the routed database, SPEF and func constraints at FF
+``csb_port.v``          the routed database, without fill and taps
+``csb_port.spef``       extraction of the routed database
+``csb_port_func.sdc``   the functional constraints at the revision's memory-port budget
+``csb_port_shift.sdc``  the scan-shift constraints
 ======================  ===============================================================
 
 Each timing model is written in a session of its own and without the driving cell of the
-block's constraints, so that the chip's own drivers count once. The SRAM views are typical
-only, so every arc through an SRAM in the models is an estimate. The models leave out the
-block's exceptions that name internal pins, which makes them pessimistic on the reset inputs.
+block's constraints, so that the chip's own drivers count once. ``make views-load`` and
+``make eco-views-load`` read the views as the chip would: the abstract and each model, one
+corner a session, with the block as a macro in a wrapper, the constraints of each mode moved
+onto the macro's clock pin, and the GDS with the kit's cells. In the release run every pin
+lay on its edge within its span, each model held 2,028 arcs (465 setup, 465 hold and 1,090
+clock-to-output), no pin but the ten constant outputs went unconstrained, every slack in
+section 7 was positive, and the GDS held the 20 SRAMs as black boxes and all 1,028 pin labels
+on their pins.
+
+The views have the following limits.
+
+- The SRAM views are typical only, so every arc through an SRAM and the IR drop are
+  estimates. The SRAMs have no drawn layout, and their cells in the GDS are empty.
+- Both models are written with the functional constraints, so scan-shift paths that exist
+  only in shift mode (the reset bypass under ``test_mode``) are not in them.
+- The models leave out the block's exceptions on internal pins, so the two reset crossings
+  show as failing paths between the clocks at the chip. They are bounded inside the block,
+  and the chip must not time them.
+- The SDC names internal pins as references and cannot be read at the chip unchanged.
+
+-----------------
+11. Release notes
+-----------------
+
+Release 1.0 is commit afae584, whose clean ``make signoff`` (run r13) signed off both
+revisions. It delivers the views of section 10 for the two revisions given in the following
+table.
+
+========  ==========================================  =============  ==============
+Revision  Read-return pins                            Memory port    Sign-off
+========  ==========================================  =============  ==============
+Base      east edge, southern half                    420 ps         SIGNOFF PASS
+ECO       east edge, northern half                    515 ps         SIGNOFF PASS
+========  ==========================================  =============  ==============
+
+The project's own checks passed on both revisions (scan shift through all 16 chains, the
+four-state runs, SLVT share 0%). The known weaknesses are the following.
+
+- The reset crossing from ``rst_core_n`` has the least setup slack, +14.6 ps in the base and
+  +12.3 ps in the ECO revision at SS, because its bound counts the reset's input delay from
+  the tree's mean latency (369 ps). A clock tree some 15 ps slower would break it.
+- The base's read-return inputs have +8.0 ps of hold through the fast model, the least of any
+  interface at the block's pins.
+- The units' cells are not held to the regions of the plan. Only the read-return registers
+  are, and the placer spread the capture units into the south zone and the east band's
+  southern half, as the run's pictures show. Timing closed with that placement.
+- The scan-shift hold check into the other domain's reset synchronizer is waived, with its
+  reason in the shift constraints.
+- The SRAM views are typical only, so paths through them, the power and the IR drop are
+  estimates.

@@ -26,6 +26,8 @@ r09  eefb397  whole sign-off, PASS     +14.6     0       +7.4   0         0    1
 r10  a1aa8a4  ECO, whole sign-off      +13.0     0       +11.9  0         0    13,224 um2
 r11  8634c54  ECO, partial sign-off    +12.3     0       +11.9  --        --   --
 r12  afae584  ECO, partial sign-off    +12.3     0       +11.9  --        --   --
+r13  afae584  clean run, base, PASS    +14.6     0       +7.4   0         0    13,175 um2
+r13  afae584  clean run, ECO, PASS     +12.3     0       +11.9  0         0    13,224 um2
 ===  =======  =======================  ========  ======  =====  ========  ===  ==========
 
 Hold is the worst over both modes; in r04 and r05 it is in shift mode, and
@@ -36,4 +38,5 @@ area is the placed standard-cell area that the command reports; r08 is the
 ECO revision built on the r07 base at the 515 ps budget. The r01 and r02 netlists came from working-tree RTL between commits, so no
 commit repeats them exactly; their records give the time of the RTL. Cell
 area is the synthesized standard-cell area, but for r02, which gives it
-after the scan swap.
+after the scan swap. Run r13 is the clean ``make signoff`` of release 1.0,
+both revisions from one fresh clone.

@@ -4,67 +4,80 @@
 external frame memory over two 256-bit AXI4 channels, and replays them to a
 hardware emulator at the emulated line time over a 250 MHz link. Each capture
 unit checks the header ECC and the payload CRC-16 and writes lines into a
-16-bank line store; a spill mover copies finished lines to the frame memory
-and reads frames back; a re-pacer regenerates frame and line packets with
+16-bank line store. A spill mover copies finished lines to the frame memory
+and reads frames back, and a re-pacer regenerates frame and line packets with
 fresh ECC and contiguous frame numbers, interleaves channels by line, and
-drops whole frames when the memory falls behind. The block is one flat
-ASAP7 level at 1,066 MHz with 20 SRAMs, in a strip about four times as tall
-as it is wide. The base revision is signed off (run r09). The ECO revision,
-which moves the AXI4 read-return pins and raises the memory-port budget, is
-not signed off yet: its whole run (r10) failed one slew item, whose fix
-passed the timing, electrical and frozen checks in run r11, and the whole run
-on the fixed revision is still to be made.
+drops whole frames when the memory falls behind. The block is one flat ASAP7
+level at 1,066 MHz with 20 SRAMs, in a strip about four times as tall as it
+is wide. It comes in two revisions: the base, and an ECO revision that moves
+the AXI4 read-return pins to the northern half of the east edge and raises
+the memory-port budget from 420 to 515 ps.
 
-![Routed layout of the base revision (run r07)](runs/r07_routed.png)
+![Routed base revision, cells by unit and pins by interface (run r13)](runs/r13_base_small.png)
+
+**Release 1.0** is commit afae584. One `make signoff` from a clean checkout
+of that commit (run r13) gave SIGNOFF PASS for both revisions, and the
+project's own checks passed on both layouts. Later commits change only
+documents, run records, pictures and the scripts that read the views, so
+`make signoff` rebuilds the same layouts from them. The release notes are in
+doc/integration.rst, section 11.
 
 The specification is doc/spec.rst, the ports and registers doc/interface.rst,
-the chip-level rules doc/integration.rst, the review of the plan
-doc/design_review.rst, the protocol models doc/models.rst and the ECO
+the chip-level rules and release notes doc/integration.rst, the review of the
+plan doc/design_review.rst, the protocol models doc/models.rst and the ECO
 revision note doc/eco.rst. The RTL is frozen at commit 29e6414.
 
 ## Targets and results
 
 The following table compares the specification's targets with the measured
-figures. Each figure names the run that gave it; runs/index.rst lists the
-runs. Timing is the sign-off command's, on extracted parasitics with 5% OCV.
+figures of the release run r13 (commit afae584) for both revisions;
+runs/index.rst lists every run. Timing is the sign-off command's, on
+extracted parasitics with 5% OCV.
 
 | Target | Specification | Base revision | ECO revision |
 |---|---|---|---|
-| Core clock setup, SS | 1,066 MHz (0.938 ns) | +14.6 ps (r09) | +12.3 ps (r11) |
-| Hold, both modes, every corner | at least 0 | +7.4 ps at FF (r09) | +11.9 ps at FF (r11) |
-| Link clock setup | 250 MHz | met in both modes (r09) | met in both modes (r11) |
-| Scan shift setup, SS | 100 MHz | +659.0 ps (r09) | +659.0 ps (r11) |
-| Memory-port budget | 420 ps base, 515 ps ECO | met at 420 ps, +138.8 ps worst (r09) | met at 515 ps, +43.6 ps worst (r11) |
-| Port-register skew | within 30 ps | 22.4 ps (r09) | 22.2 ps (r10) |
-| Clock-pin slew at TT | at most 60 ps | 31.7 ps (r09) | 32.5 ps (r10) |
-| ECO change | at most 3% of cells | | 1.72% (997 added, 151 resized, 262 moved, r11) |
-| ECO clock tree, macros, other pins | unchanged | | unchanged, frozen check (r11) |
-| Capture throughput | at least 72 Gb/s | 77.17 Gb/s (bench workload, r09) | same RTL |
-| Size | about 50,000 cells, 20 SRAMs | 59,826 cells synthesized, 20 SRAMs (r09) | same netlist logic |
-| SLVT share | at most 28% of cells | 0% (r09) | 0% (r11) |
-| Outline | strip about 4:1, 48% start | 3.91:1, 48.0% at the floorplan, 51.3% routed (r09) | same outline |
-| Routing layers | M1 to M7 | 0 violations (r09) | 0 violations (r10) |
-| Static IR drop | 3% per rail | 1.19% (r09, estimate) | 1.18% (r10, estimate) |
-| Coverage | 90% of lines and branches | 99.3% and 98.1% (r09) | same bench |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (r09) | SIGNOFF FAIL on one slew item (r10); fixed, r11 partial run passes |
+| Core clock setup, SS | 1,066 MHz (0.938 ns) | +14.6 ps | +12.3 ps |
+| Hold, both modes, every corner | at least 0 | +7.4 ps at FF | +11.9 ps at FF |
+| Link clock setup | 250 MHz | met in both modes | met in both modes |
+| Scan shift setup, SS | 100 MHz | +659.0 ps | +659.0 ps |
+| Memory-port budget | 420 ps base, 515 ps ECO | met at 420 ps, +138.8 ps worst | met at 515 ps, +43.6 ps worst |
+| Port-register skew | within 30 ps | 22.4 ps | 22.2 ps |
+| Clock-pin slew at TT | at most 60 ps | 31.7 ps | 32.5 ps |
+| ECO change | at most 3% of cells | | 1.71% (991 added, 151 resized, 262 moved; 2.27% with 458 removed) |
+| ECO clock tree, macros, other pins | unchanged | | unchanged, frozen check |
+| Capture throughput | at least 72 Gb/s | 77.17 Gb/s (bench workload) | same RTL |
+| Size | about 50,000 cells, 20 SRAMs | 59,826 cells synthesized, 20 SRAMs | same netlist logic |
+| SLVT share | at most 28% of cells | 0% | 0% |
+| Outline | strip about 4:1, 48% start | 3.91:1, 48.0% at the floorplan, 51.3% routed | same outline, 51.4% routed |
+| Die area | at most 76,000 um2 | 75,537.5 um2 | 75,537.5 um2 |
+| Routing layers | M1 to M7 | 0 violations | 0 violations |
+| Static IR drop | 3% per rail | 1.19% (estimate) | 1.18% (estimate) |
+| Coverage | 90% of lines and branches | 99.3% and 98.1% | same bench |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 IR drop and every path through an SRAM rest on the SRAMs' typical-only views
 and stated power, so those figures are estimates.
 
 ## Status
 
-Both revisions are routed to GDS. The base is signed off by `signoff`
-(SIGNOFF PASS, run r09), and the project's scan-shift, four-state and SLVT
-checks pass on both routed netlists. The ECO revision passed every check of
-its whole run (r10) but the slew on two pins of one moved net; the fixed
-revision passed slack, electrical and frozen (r11), and its whole run is the
-one row of signoff/pending.
+Both revisions are routed to GDS and signed off by `signoff` from one
+clean `make signoff` (run r13, commit afae584), and the project's scan-shift,
+four-state and SLVT checks pass on both routed netlists. signoff/pending is
+empty. The hand-off views of both revisions are built by `make views` and
+`make eco-views` and read back as the chip would by `make views-load` and
+`make eco-views-load`. Nothing is open.
 
-Open weaknesses: the reset crossing from `rst_core_n` has only 14.6 ps at SS
-in the base, because its bound counts the reset input delay from the mean
-clock arrival; most cells are RVT although the plan names LVT flip-flops;
-the scan-shift hold check into the other domain's reset synchronizer is
-waived, with its reason in constraints/shift.sdc.
+The known weaknesses are the following.
+
+- The reset crossing from `rst_core_n` has only 14.6 ps at SS in the base
+  (12.3 ps in the ECO), because its bound counts the reset input delay from
+  the mean clock arrival.
+- The base's read-return inputs have 8.0 ps of hold at FF through the timing
+  model.
+- The units are not held to the floorplan's regions, and the capture units
+  spread into the south zone and the east band.
+- The scan-shift hold check into the other domain's reset synchronizer is
+  waived, with its reason in constraints/shift.sdc.
 
 ## Building and testing
 
@@ -72,15 +85,18 @@ The test command, which CI runs, is
 
     make -j3 --output-sync=target test
 
-It runs the sign-off command's lock, design, bench and mutant checks, the
-flow through detailed placement, the floorplan check, the equivalence check
-of the placed netlist against the RTL, and the early sign-off of the placed
-DEF. `make signoff` rebuilds both revisions to GDS and runs the sign-off
-command and the project's own checks (scan shift, unknown outputs, SLVT
-share) on each; `make signoff-base` and `make signoff-eco` run one revision.
+It runs the sign-off command's lock, design, bench, coverage and mutant
+checks, the flow through detailed placement, the floorplan check, the
+equivalence check of the placed netlist against the RTL, and the early
+sign-off of the placed DEF against both revisions' constraints and budgets.
+`make signoff` rebuilds both revisions to GDS and runs the sign-off command
+and the project's own checks (scan shift, unknown outputs, SLVT share) on
+each. `make signoff-base` and `make signoff-eco` run one revision.
 `make eco` builds the ECO revision on the base's routed database, `make
 views` and `make eco-views` write the hand-off views (GDS, LEF, Liberty,
-netlist, SPEF, SDC), and `make model` runs the protocol models.
+netlist, SPEF, SDC), `make views-load` and `make eco-views-load` read them
+back as the chip would, `make pictures` draws both layouts, and `make model`
+runs the protocol models.
 
 Build results go to `build/`, which may be a link to a cache folder.
 
