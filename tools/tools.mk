@@ -20,7 +20,12 @@ endif
 
 SYNTH_DIR     = build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/csb_port.v
-CONSTRAINTS   = constraints/func.sdc constraints/ports.tcl constraints/crossings.tcl
+CONSTRAINTS   = constraints/func.sdc constraints/revision.tcl constraints/ports.tcl \
+                constraints/crossings.tcl
+
+# Every revision is laid out from this one netlist, built at the release
+# period of 938 ps.
+SYNTH_PERIOD_PS = 938
 
 # Synthesis is redone when the content of its inputs changes, not their dates
 SYNTH_INPUTS  = tools/synth.tcl $(CONSTRAINTS) $(RTL_FILES)
@@ -28,12 +33,12 @@ SYNTH_INPUTS  = tools/synth.tcl $(CONSTRAINTS) $(RTL_FILES)
 $(SYNTH_DIR)/csb_port.stamp: FORCE
 	@mkdir -p $(SYNTH_DIR)
 	@sha256sum $(SYNTH_INPUTS) > $@.new
-	@echo "tool $(SYNTH_TOOL) threads $(TOOL_THREADS)" >> $@.new
+	@echo "tool $(SYNTH_TOOL) threads $(TOOL_THREADS) period $(SYNTH_PERIOD_PS)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $@ changed"; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/csb_port.stamp
 	mkdir -p $(SYNTH_DIR)
-	SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) \
+	SYNTH_THREADS=$(TOOL_THREADS) CORE_PERIOD_PS=$(SYNTH_PERIOD_PS) $(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) \
 	  > $(SYNTH_DIR)/csb_port.log 2>&1 || { tail -30 $(SYNTH_DIR)/csb_port.log; exit 1; }
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/csb_port.log
 	cat $(SYNTH_DIR)/csb_port.summary.txt
