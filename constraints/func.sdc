@@ -3,13 +3,14 @@
 # ----------------------------------------------------------------------------
 
 set constraints_dir [file dirname [file normalize [info script]]]
+source [file join $constraints_dir revision.tcl]
 source [file join $constraints_dir ports.tcl]
 
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk_core -period 938 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_link -period 4000 [get_ports clk_link]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -58,14 +59,8 @@ set core_arrival [at_mean_arrival clk_core]
 set_input_delay {*}$core_arrival -max 330 $camera_inputs
 set_input_delay {*}$core_arrival -min 0 $camera_inputs
 
-# Memory port, 420 ps on the base revision and 515 ps after the ECO
-if {[info exists ::AXI_DELAY_PS]} {
-  set memory_budget $::AXI_DELAY_PS
-} elseif {[info exists ::env(AXI_DELAY_PS)]} {
-  set memory_budget $::env(AXI_DELAY_PS)
-} else {
-  set memory_budget 420
-}
+# Memory port, 420 ps on the base revision and 515 ps after the ECO and at 1,200 MHz
+set memory_budget [revision_figure AXI_DELAY_PS]
 set_input_delay {*}$core_arrival -max $memory_budget $memory_inputs
 set_input_delay {*}$core_arrival -min 0 $memory_inputs
 set_output_delay {*}$core_arrival -max $memory_budget $memory_outputs
@@ -117,8 +112,10 @@ source [file join $constraints_dir crossings.tcl]
 # port up to the first stage of its own synchronizer.
 
 # The first stage of each pin's synchronizer in the other domain samples it
-# with no fixed phase, so that path is bounded to one core period in place of
-# a setup check.
+# with no fixed phase, so that path is bounded in place of a setup check. The
+# bound is a fixed 938 ps in every revision and does not follow the core
+# period, because the pin has no phase to the receiving clock at all. It is
+# far inside the minimum reset length of 20 ns.
 set reset_crossings [get_pins {u_rst_core_in_link.first_stage*/D u_rst_link_in_core.first_stage*/D}]
 set_max_delay 938 -ignore_clock_latency -to $reset_crossings
 set_false_path -hold -to $reset_crossings \

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 set constraints_dir [file dirname [file normalize [info script]]]
+source [file join $constraints_dir revision.tcl]
 source [file join $constraints_dir ports.tcl]
 
 # ----------------------------------------------------------------------------

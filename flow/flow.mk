@@ -8,6 +8,7 @@ FLOW_DIR      ?= build/flow
 FLOW_NETLIST  ?= build/synth/csb_port.v
 FLOW_SDC      ?= constraints/func.sdc
 FLOW_THREADS  ?= 8
+FLOW_PERIOD_PS ?= 938
 OPENROAD      ?= openroad
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 
@@ -15,7 +16,8 @@ FLOW_ENV = FLOW_PLATFORM_DIR=$(PLATFORM_DIR) \
            FLOW_NETLIST=$(FLOW_NETLIST) \
            FLOW_SDC=$(FLOW_SDC) \
            FLOW_RESULTS=$(FLOW_DIR) \
-           FLOW_THREADS=$(FLOW_THREADS)
+           FLOW_THREADS=$(FLOW_THREADS) \
+           CORE_PERIOD_PS=$(FLOW_PERIOD_PS)
 
 FLOW_SDC_FILES = $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard $(dir $(FLOW_SDC))*.tcl))
 
@@ -36,7 +38,7 @@ DETAIL_INPUTS    = flow/settings.tcl flow/detail_place.tcl $(FLOW_SDC_FILES) \
 define update_stamp
 	@mkdir -p $(dir $@)
 	@sha256sum $(1) > $@.new
-	@echo "tool $(PNR) threads $(FLOW_THREADS) budget $(AXI_DELAY_PS) platform $(PLATFORM_DIR)" >> $@.new
+	@echo "tool $(PNR) threads $(FLOW_THREADS) budget $(AXI_DELAY_PS) period $(FLOW_PERIOD_PS) platform $(PLATFORM_DIR)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $@ changed"; fi
 endef
 

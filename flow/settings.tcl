@@ -25,6 +25,10 @@ set thread_count         [flow_env FLOW_THREADS      8]
 # revised 515 ps, so the base layout already holds the later budget.
 set AXI_DELAY_PS         [flow_env AXI_DELAY_PS 515]
 
+# Core period read by the constraints, which stop if the revision's make
+# include leaves it out
+set CORE_PERIOD_PS       [flow_env CORE_PERIOD_PS ""]
+
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------

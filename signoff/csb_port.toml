@@ -5,6 +5,11 @@
 include = ["signoff/csb_port.limits.toml", "signoff/csb_port.common.toml"]
 design  = "design.json"
 
+# Core period and memory-port delay that the constraints read, in ps
+[vars]
+core_period_ps = "938"
+axi_delay_ps   = "420"
+
 [files]
 synth = "build/synth/csb_port.v"
 def   = "build/flow/final.def"
@@ -17,8 +22,9 @@ gds   = "build/flow/final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
-vars = { AXI_DELAY_PS = "420" }
+vars = { CORE_PERIOD_PS = "$core_period_ps", AXI_DELAY_PS = "$axi_delay_ps" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "$core_period_ps" }

@@ -10,10 +10,11 @@ include = [
 name    = "csb_port-eco"
 design  = "design.json"
 
-# Memory-port delay that the functional SDC writes; its budget is in the
-# ECO revision's limits file
+# Core period and memory-port delay that the constraints read, in ps; the
+# budget is in the ECO revision's limits file
 [vars]
-axi_delay_ps = "515"
+core_period_ps = "938"
+axi_delay_ps   = "515"
 
 [files]
 synth = "build/synth/csb_port.v"
@@ -27,11 +28,12 @@ gds   = "build/eco/final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
-vars = { AXI_DELAY_PS = "$axi_delay_ps" }
+vars = { CORE_PERIOD_PS = "$core_period_ps", AXI_DELAY_PS = "$axi_delay_ps" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "$core_period_ps" }
 
 # ----------------------------------------------------------------------------
 # Frozen base
