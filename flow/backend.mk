@@ -8,7 +8,7 @@ BACKEND_CPUS ?= 0-$(shell expr $(FLOW_THREADS) - 1)
 GDS_PYTHON   ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 KLAYOUT_TECH ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-BACKEND_SETTINGS = flow/settings.tcl flow/backend_settings.tcl $(FLOW_SDC_FILES)
+BACKEND_SETTINGS = flow/settings.tcl flow/backend_settings.tcl $(REVISION_FILES) $(FLOW_SDC_FILES)
 
 CTS_INPUTS    = $(BACKEND_SETTINGS) flow/cts.tcl $(FLOW_DIR)/3_detail.odb
 ROUTE_INPUTS  = $(BACKEND_SETTINGS) flow/route.tcl $(FLOW_DIR)/4_cts.odb
@@ -142,3 +142,20 @@ $(VIEW_LOAD_DIR)/gds.log: FORCE
 
 .PHONY: views-load
 views-load: $(VIEW_LOADS) $(VIEW_LOAD_DIR)/gds.log
+
+# ----------------------------------------------------------------------------
+# Memory-port paths
+# ----------------------------------------------------------------------------
+
+# The worst setup path of each memory-port class on the routed layout, on
+# wires extracted here, failing where one has negative slack
+PORT_PATHS_DIR ?= $(FLOW_DIR)/reports
+
+.PHONY: port-paths
+port-paths: $(FLOW_DIR)/final.def scripts/path_classes.tcl
+	@mkdir -p $(PORT_PATHS_DIR)/logs
+	CLASS_LAYOUT=$(FLOW_DIR)/final.def CLASS_PARASITICS=extract CLASS_SET=memory CLASS_FAIL_BELOW=0 \
+	  CLASS_REPORT=$(PORT_PATHS_DIR)/port_paths.rpt $(FLOW_ENV) $(OPENROAD) -no_splash -exit \
+	  scripts/path_classes.tcl > $(PORT_PATHS_DIR)/logs/port_paths.log 2>&1 \
+	  || { tail -12 $(PORT_PATHS_DIR)/logs/port_paths.log; exit 1; }
+	cat $(PORT_PATHS_DIR)/port_paths.rpt

@@ -132,3 +132,11 @@ set routed_hold_margin   4.0
 set fill_cells           {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                           FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 set report_path_count    20
+
+# ----------------------------------------------------------------------------
+# Revision
+# ----------------------------------------------------------------------------
+
+if {$revision_dir ne "" && [file exists $revision_dir/backend_settings.tcl]} {
+  source $revision_dir/backend_settings.tcl
+}

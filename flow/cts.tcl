@@ -213,7 +213,7 @@ report_worst_slack -min           >> $reports_dir/4_cts_skew_built.rpt
 detailed_placement -max_displacement $cts_displacement
 estimate_parasitics -placement
 repair_design_free_ports
-repair_timing -setup -setup_margin $cts_setup_margin
+repair_setup $cts_setup_margin
 
 # The delay cells are barred by the platform's size pattern but hold a path
 # at about half the cells that plain buffers take.

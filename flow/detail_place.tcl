@@ -18,7 +18,7 @@ estimate_parasitics -placement
 repair_design
 
 if {$place_repair_timing} {
-  repair_timing -setup -setup_margin $setup_margin
+  repair_setup $setup_margin
 }
 
 detailed_placement -max_displacement $max_displacement

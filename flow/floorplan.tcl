@@ -47,6 +47,14 @@ set core_sites  [expr {int(round(sqrt($core_area / $core_aspect) / $site_width))
 set core_rows   [expr {int(round($core_area / ($core_sites * $site_width) / $row_height))}]
 set core_width  [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
+# A revision that keeps the release's place on the chip gives its core
+if {[llength $core_size]} {
+  lassign $core_size width height
+  set core_sites  [expr {int(round($width / $site_width))}]
+  set core_rows   [expr {int(round($height / $row_height))}]
+  set core_width  [expr {$core_sites * $site_width}]
+  set core_height [expr {$core_rows * $row_height}]
+}
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 

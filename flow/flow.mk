@@ -17,15 +17,21 @@ FLOW_ENV = FLOW_PLATFORM_DIR=$(PLATFORM_DIR) \
            FLOW_SDC=$(FLOW_SDC) \
            FLOW_RESULTS=$(FLOW_DIR) \
            FLOW_THREADS=$(FLOW_THREADS) \
-           CORE_PERIOD_PS=$(FLOW_PERIOD_PS)
+           CORE_PERIOD_PS=$(FLOW_PERIOD_PS) \
+           FLOW_REVISION=$(FLOW_REVISION) \
+           $(if $(AXI_DELAY_PS),AXI_DELAY_PS=$(AXI_DELAY_PS))
 
 FLOW_SDC_FILES = $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard $(dir $(FLOW_SDC))*.tcl))
 
-FLOORPLAN_INPUTS = flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl \
+# A revision with a layout of its own names its settings folder
+FLOW_REVISION  ?=
+REVISION_FILES  = $(if $(FLOW_REVISION),$(sort $(wildcard $(FLOW_REVISION)/*.tcl)))
+
+FLOORPLAN_INPUTS = flow/settings.tcl $(REVISION_FILES) flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl \
                    flow/pdn.tcl $(FLOW_NETLIST) $(FLOW_SDC_FILES)
-PLACE_INPUTS     = flow/settings.tcl flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl \
+PLACE_INPUTS     = flow/settings.tcl $(REVISION_FILES) flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl \
                    $(FLOW_SDC_FILES) $(FLOW_DIR)/1_floorplan.odb
-DETAIL_INPUTS    = flow/settings.tcl flow/detail_place.tcl $(FLOW_SDC_FILES) \
+DETAIL_INPUTS    = flow/settings.tcl $(REVISION_FILES) flow/detail_place.tcl $(FLOW_SDC_FILES) \
                    $(FLOW_DIR)/2_place.odb
 
 # ----------------------------------------------------------------------------

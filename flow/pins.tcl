@@ -28,6 +28,28 @@ set middle_y [expr {($die_y0 + $die_y1) / 2.0}]
 place_pin -pin_name clk_core   -layer $pin_layer_h -location [list $die_x1 $middle_y] -force_to_die_boundary
 place_pin -pin_name rst_core_n -layer $pin_layer_h -location [list $die_x1 [expr {$middle_y - 1.0}]] -force_to_die_boundary
 
+# READY inputs at the middle of their channel's part of the edge
+foreach {ready channel} $pin_centres {
+  set span ""
+  foreach {pattern edge from to} $pin_plan {
+    if {$pattern eq $channel} {
+      set span [list $edge [expr {($from + $to) / 2.0}]]
+      break
+    }
+  }
+  if {$span eq ""} {
+    error "pins: channel $channel of $ready is not in the pin plan"
+  }
+  lassign $span edge share
+  switch $edge {
+    left   { set layer $pin_layer_h; set location [list $die_x0 [expr {$die_y0 + $share * ($die_y1 - $die_y0)}]] }
+    right  { set layer $pin_layer_h; set location [list $die_x1 [expr {$die_y0 + $share * ($die_y1 - $die_y0)}]] }
+    bottom { set layer $pin_layer_v; set location [list [expr {$die_x0 + $share * ($die_x1 - $die_x0)}] $die_y0] }
+    top    { set layer $pin_layer_v; set location [list [expr {$die_x0 + $share * ($die_x1 - $die_x0)}] $die_y1] }
+  }
+  place_pin -pin_name $ready -layer $layer -location $location -force_to_die_boundary
+}
+
 # ----------------------------------------------------------------------------
 # Edge regions
 # ----------------------------------------------------------------------------

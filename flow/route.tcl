@@ -39,7 +39,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 repair_design_free_ports
-repair_timing -setup -setup_margin $route_setup_margin
+repair_setup $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 buffer_input_ports
 detailed_placement -max_displacement $cts_displacement
@@ -86,7 +86,7 @@ foreach corner $corner_names {
 }
 
 global_route -start_incremental
-repair_timing -setup -setup_margin $routed_setup_margin
+repair_setup $routed_setup_margin
 repair_timing -hold -hold_margin $routed_hold_margin
 buffer_input_ports
 detailed_placement -max_displacement $cts_displacement

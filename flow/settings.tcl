@@ -45,6 +45,45 @@ set dont_use_cells       {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG* DFFASR
 set tie_low_cell         TIELOx1_ASAP7_75t_L
 set scan_buffer_cell     BUFx2_ASAP7_75t_L
 
+# Threshold flavours that setup repair takes only where the others are not
+# enough: a first turn bars them, and a second turn at zero margin may use
+# them on the ends that still miss. Hold repair never takes them.
+set late_vt_tags         {}
+
+proc late_vt_cells {} {
+  global late_vt_tags dont_use_cells
+  set cells {}
+  foreach tag $late_vt_tags {
+    foreach cell [get_lib_cells -quiet *_ASAP7_75t_$tag] {
+      set barred 0
+      foreach pattern $dont_use_cells {
+        if {[string match $pattern [get_name $cell]]} {
+          set barred 1
+          break
+        }
+      }
+      if {!$barred} {
+        lappend cells $cell
+      }
+    }
+  }
+  return $cells
+}
+
+proc repair_setup {margin} {
+  global late_vt_tags
+  if {![llength $late_vt_tags]} {
+    repair_timing -setup -setup_margin $margin
+    return
+  }
+  set late [late_vt_cells]
+  set_dont_use $late
+  repair_timing -setup -setup_margin $margin
+  unset_dont_use $late
+  repair_timing -setup -setup_margin 0
+  set_dont_use $late
+}
+
 proc load_lefs {} {
   global tech_lef cell_vt_tags macro_masters platform_dir
   read_lef $tech_lef
@@ -84,6 +123,8 @@ proc load_constraints {} {
 
 set core_utilization     0.48
 set core_aspect          4.0
+# Core width and height in um, or empty to size the core from the netlist
+set core_size            {}
 set core_margin          2.16
 set site_name            asap7sc7p5t
 set macro_halo           2.0
@@ -140,6 +181,10 @@ set pin_plan             {
   test_mode     bottom  0.40 0.60
 }
 
+# READY inputs placed at the middle of their channel's part of the edge: pin,
+# then the channel's pattern in the plan above
+set pin_centres          {}
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
@@ -182,6 +227,14 @@ set place_seed           1
 # pins do. The box is given by its width, height and offset from the middle.
 set return_registers     {^u_spill\.u_r_skid\.(seen_|pin_ready)}
 set return_box           {width 12.0 height 24.0 offset 0.0}
+
+# Registers of a channel's ports held along that channel's part of the edge,
+# as deep as given: group name, the channel's pattern in the pin plan, depth
+set port_groups          {}
+
+# Registers of a unit held to its region of the floorplan: unit, pattern of
+# its cell names, box as shares of the core's width and height
+set unit_regions         {}
 set signal_layers        M2-M7
 set clock_layers         M4-M7
 
@@ -207,3 +260,14 @@ set check_aspect_band    {3.6 4.4}
 set check_top_layer      M7
 set check_macro_count    20
 set check_chain_skew     1
+
+# ----------------------------------------------------------------------------
+# Revision
+# ----------------------------------------------------------------------------
+
+# A revision with a layout of its own names its folder, whose settings file
+# then changes some of the values above.
+set revision_dir         [flow_env FLOW_REVISION ""]
+if {$revision_dir ne "" && [file exists $revision_dir/settings.tcl]} {
+  source $revision_dir/settings.tcl
+}
