@@ -11,6 +11,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
 include eco/eco.mk
+include flow/grade1200/grade.mk
 include tools/checks.mk
 -include murphi/model.mk
 
@@ -23,8 +24,9 @@ all: detail_place
 # ----------------------------------------------------------------------------
 
 # The test command of the README: bench, coverage and mutants, flow to placement, the
-# floorplan check, equivalence of the placed netlist and early sign-off.
-test ci: verify flow-check equivalence-placed early early-eco
+# floorplan check, equivalence of the placed netlist and early sign-off, and
+# the 1,200 MHz revision's flow to placement, floorplan check and early sign-off.
+test ci: verify flow-check equivalence-placed early early-eco grade-check grade-early
 
 verify:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(OUT)/verify
@@ -49,18 +51,21 @@ early-eco: $(FLOW_DIR)/3_detail.odb
 
 # Each revision gets the command's checks, then the project's own on the same
 # layout: the scan shift through every chain, the four-state run on RTL and
-# netlist, and the SLVT share. The ECO revision is built on the base's routed
-# database. Each part runs even when another fails, and any failure fails the
-# target.
+# netlist, the SLVT share and the slew at every clock-tree pin. The ECO
+# revision is built on the base's routed database, and the 1,200 MHz revision
+# is laid out on its own and also gets its memory-port path report. Each part
+# runs even when another fails, and any failure fails the target.
 FINAL_CHECKS_DIR := build/checks/final
 ECO_CHECKS_DIR   := build/checks/eco
 
-signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(ECO_DIR)/final.def $(ECO_DIR)/final.gds
+signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(ECO_DIR)/final.def $(ECO_DIR)/final.gds grade-final
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) --out $(OUT)/csb_port || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) --out $(OUT)/csb_port-eco || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(SIGNOFF) run $(GRADE_CONFIG) --out $(OUT)/csb_port-1200 || status=1; \
+	$(MAKE) --no-print-directory grade-checks || status=1; \
 	exit $$status
 
 signoff-base: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
@@ -76,10 +81,12 @@ signoff-eco: $(ECO_DIR)/final.def $(ECO_DIR)/final.gds
 	exit $$status
 
 final-checks: $(FLOW_DIR)/final.def
-	$(MAKE) --no-print-directory checks CHECK_DEF=$(FLOW_DIR)/final.def CHECKS_DIR=$(FINAL_CHECKS_DIR)
+	$(MAKE) --no-print-directory checks CHECK_DEF=$(FLOW_DIR)/final.def CHECKS_DIR=$(FINAL_CHECKS_DIR) \
+	  CHECK_PERIOD_PS=938 CHECK_BUDGET_PS=420
 
 eco-checks: $(ECO_DIR)/final.def
-	$(MAKE) --no-print-directory checks CHECK_DEF=$(ECO_DIR)/final.def CHECKS_DIR=$(ECO_CHECKS_DIR)
+	$(MAKE) --no-print-directory checks CHECK_DEF=$(ECO_DIR)/final.def CHECKS_DIR=$(ECO_CHECKS_DIR) \
+	  CHECK_PERIOD_PS=938 CHECK_BUDGET_PS=$(ECO_BUDGET)
 
 clean:
 	rm -rf build/*/
