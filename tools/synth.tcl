@@ -85,14 +85,22 @@ set_layout_estimate -figures {latency 0}
 # Clock gates from the RTL stay, also those that are always open.
 set_dont_touch [get_cells -quiet *u_icg]
 
+# A revision with a small change of the text is built like the release's
+# netlist, from the choices that the release run wrote, so that it keeps its
+# area and can be proved against it.
 set effort [expr {[info exists ::env(SYNTH_EFFORT)] ? $::env(SYNTH_EFFORT) : "medium"}]
-synthesize -effort $effort -stages $out_dir/stages
+set like   {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+  set like [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -effort $effort {*}$like -stages $out_dir/stages
 
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
 
 write_netlist $out_dir/$top.v
+report_choices > $out_dir/$top.choices
 report_results > $out_dir/$top.results.txt
 report_cell_usage > $out_dir/$top.cells.txt
 report_estimate -path_count 4 > $out_dir/$top.estimate.txt

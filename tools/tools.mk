@@ -23,12 +23,14 @@ SYNTH_NETLIST = $(SYNTH_DIR)/csb_port.v
 CONSTRAINTS   = constraints/func.sdc constraints/revision.tcl constraints/ports.tcl \
                 constraints/crossings.tcl
 
-# Every revision is laid out from this one netlist, built at the release
-# period of 938 ps.
+# Every revision's netlist is built at the release period of 938 ps. A
+# revision with a patched copy of the RTL is built like the release's
+# netlist, from the choices file that the release run wrote.
 SYNTH_PERIOD_PS = 938
+SYNTH_LIKE     ?=
 
 # Synthesis is redone when the content of its inputs changes, not their dates
-SYNTH_INPUTS  = tools/synth.tcl $(CONSTRAINTS) $(RTL_FILES)
+SYNTH_INPUTS  = tools/synth.tcl $(CONSTRAINTS) $(RTL_FILES) $(SYNTH_LIKE)
 
 $(SYNTH_DIR)/csb_port.stamp: FORCE
 	@mkdir -p $(SYNTH_DIR)
@@ -38,7 +40,8 @@ $(SYNTH_DIR)/csb_port.stamp: FORCE
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/csb_port.stamp
 	mkdir -p $(SYNTH_DIR)
-	SYNTH_THREADS=$(TOOL_THREADS) CORE_PERIOD_PS=$(SYNTH_PERIOD_PS) $(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) \
+	SYNTH_THREADS=$(TOOL_THREADS) CORE_PERIOD_PS=$(SYNTH_PERIOD_PS) SYNTH_LIKE=$(SYNTH_LIKE) \
+	  $(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) \
 	  > $(SYNTH_DIR)/csb_port.log 2>&1 || { tail -30 $(SYNTH_DIR)/csb_port.log; exit 1; }
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/csb_port.log
 	cat $(SYNTH_DIR)/csb_port.summary.txt
