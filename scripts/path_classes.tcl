@@ -22,17 +22,21 @@ load_liberty
 # A routed layout is timed on its extracted wires and built tree, a placed
 # one on estimated wires and ideal clocks. Parasitics are the placement
 # estimate, an extraction here, or a SPEF file.
+# The constraints are read after the parasitics, since the port delays
+# count from the clock arrival that the wires give.
 if {$parasitics eq "placement"} {
   load_constraints
   estimate_parasitics -placement
 } else {
   set ::clock_tree_built 1
-  load_constraints
+  # The extraction reaches the timer only through a SPEF file
   if {$parasitics eq "extract"} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  } else {
-    read_spef $parasitics
+    set parasitics [file rootname $report_file].spef
+    write_spef $parasitics
   }
+  read_spef $parasitics
+  load_constraints
 }
 
 # ----------------------------------------------------------------------------
