@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# checks.mk : scan shift, unknown-output and SLVT share checks
+# checks.mk : scan shift, unknown-output, SLVT share and clock slew checks
 # ----------------------------------------------------------------------------
 
 SIM_TOOL       ?= poppy
@@ -30,9 +30,10 @@ CHECK_OR  = $(OPENROAD) -no_splash -threads $(CHECK_THREADS) -exit
 # The flow's own layout is brought up to date first
 CHECK_LAYOUT_DEPS = $(if $(filter $(FLOW_DIR)/3_detail.def,$(CHECK_DEF)),$(FLOW_DIR)/3_detail.odb)
 
-.PHONY: checks scan-check xcheck xcheck-rtl xcheck-netlist slvt-check FORCE
+.PHONY: checks scan-check xcheck xcheck-rtl xcheck-netlist slvt-check clock-slew-check \
+        clock-slew-figures FORCE
 
-checks: scan-check xcheck slvt-check
+checks: scan-check xcheck slvt-check clock-slew-check
 
 # ----------------------------------------------------------------------------
 # Layout, netlist and cell models
@@ -137,5 +138,62 @@ slvt-check: scripts/slvt_share.tcl flow/settings.tcl $(CHECKS_DIR)/layout.stamp
 	SLVT_LAYOUT=$(CHECK_DEF) $(CHECK_OR) scripts/slvt_share.tcl \
 	  > $(CHECK_LOGS)/slvt_share.log 2>&1; status=$$?; \
 	  grep -E 'slvt share|ERROR' $(CHECK_LOGS)/slvt_share.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Clock tree slew
+# ----------------------------------------------------------------------------
+
+# The revision's core period and memory budget, in ps, have no default, so
+# that no revision is timed at another's figures.
+CHECK_PERIOD_PS  ?=
+CHECK_BUDGET_PS  ?=
+CHECK_SPEF        = $(CHECKS_DIR)/parasitics/csb_port.spef
+CLOCK_SLEW_MODES  = func shift
+
+define extract_spef_tcl
+source flow/settings.tcl
+set layout $$::env(CHECK_DEF)
+if {[file extension $$layout] eq ".odb"} {
+  read_db $$layout
+} else {
+  read_lef $$tech_lef
+  foreach tag {L R SL} {
+    read_lef $$platform_dir/lef/asap7sc7p5t_28_$${tag}_1x_220121a.lef
+  }
+  foreach master $$macro_masters {
+    read_lef $$platform_dir/lef/$$master.lef
+  }
+  read_def $$layout
+}
+extract_parasitics -ext_model_file $$platform_dir/rcx_patterns.rules
+write_spef $$::env(CHECK_SPEF)
+endef
+export extract_spef_tcl
+
+$(CHECK_SPEF): $(CHECKS_DIR)/layout.stamp flow/settings.tcl
+	@mkdir -p $(@D) $(CHECK_LOGS)
+	printf '%s\n' "$$extract_spef_tcl" > $(@D)/extract_spef.tcl
+	CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$@.new $(CHECK_OR) $(@D)/extract_spef.tcl \
+	  > $(CHECK_LOGS)/extract_spef.log 2>&1 || { tail -20 $(CHECK_LOGS)/extract_spef.log; exit 1; }
+	mv $@.new $@
+
+clock-slew-figures:
+	@test -n "$(CHECK_PERIOD_PS)" || { echo "clock slew: FAIL CHECK_PERIOD_PS, the core period in ps, is not set"; exit 1; }
+	@test -n "$(CHECK_BUDGET_PS)" || { echo "clock slew: FAIL CHECK_BUDGET_PS, the memory-port budget in ps, is not set"; exit 1; }
+
+# One session for each mode, with all three corners
+clock-slew-check: clock-slew-figures scripts/clock_slew.tcl flow/settings.tcl flow/backend_settings.tcl \
+                  $(CHECK_SPEF)
+	@mkdir -p $(CHECK_LOGS)
+	@failed=""; \
+	for mode in $(CLOCK_SLEW_MODES); do \
+	  log=$(CHECK_LOGS)/clock_slew_$$mode.log; \
+	  SLEW_LAYOUT=$(CHECK_DEF) SLEW_SPEF=$(CHECK_SPEF) SLEW_MODE=$$mode \
+	    CORE_PERIOD_PS=$(CHECK_PERIOD_PS) AXI_DELAY_PS=$(CHECK_BUDGET_PS) \
+	    $(CHECK_OR) scripts/clock_slew.tcl > $$log 2>&1; status=$$?; \
+	  grep -E '^clock slew|ERROR' $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^clock slew: pass' $$log; then failed="$$failed $$mode"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "clock slew: FAIL in$$failed, logs in $(CHECK_LOGS)"; exit 1; fi
 
 FORCE:
