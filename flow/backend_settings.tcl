@@ -104,6 +104,56 @@ set link_delay_buffer    BUFx4_ASAP7_75t_L
 set link_delay_step      25.0
 set link_delay_limit     16
 
+# Sizes that a tree buffer on a net with slow edges may step up through, and
+# the slew that its loads aim under at the slow corner; no ladder, no sizing
+set clock_buffer_ladder  {}
+set clock_slew_aim       45.0
+
+# The macro clock buffers and the gated branches load some nets of the tree
+# past the builder's own aim. A buffer whose loads see more than the aim at
+# the slow corner takes the next size of the ladder, one size a round.
+proc pin_slew {pin scene} {
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set slew [$vertex slew_scenes_string $edge [list $scene] max 0 3]
+      if {[string is double -strict $slew] && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+proc size_clock_buffers {} {
+  global clock_buffer_ladder clock_slew_aim
+  set block [ord::get_db_block]
+  set scene [sta::find_scene slow]
+  set top   [expr {[llength $clock_buffer_ladder] - 1}]
+  for {set round 1} {$round <= $top} {incr round} {
+    set resized 0
+    foreach inst [$block getInsts] {
+      set size [lsearch -exact $clock_buffer_ladder [[$inst getMaster] getName]]
+      if {$size < 0 || $size == $top} continue
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      if {![sta::is_clock [get_pins [get_full_name [get_cells [$inst getName]]]/Y]]} continue
+      set worst 0.0
+      foreach term [[$output getNet] getITerms] {
+        if {[$term isOutputSignal]} continue
+        set pin [get_pins "[get_full_name [get_cells [[$term getInst] getName]]]/[[$term getMTerm] getName]"]
+        set worst [expr {max($worst, [pin_slew $pin $scene])}]
+      }
+      if {$worst > $clock_slew_aim} {
+        replace_cell [get_cells [$inst getName]] [get_lib_cells [lindex $clock_buffer_ladder [expr {$size + 1}]]]
+        incr resized
+      }
+    }
+    puts "clock buffers: round $round, $resized sized up for slew over $clock_slew_aim ps"
+    if {$resized == 0} break
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Repair after the tree
 # ----------------------------------------------------------------------------

@@ -207,6 +207,15 @@ report_worst_slack -max           >> $reports_dir/4_cts_skew_built.rpt
 report_worst_slack -min           >> $reports_dir/4_cts_skew_built.rpt
 
 # ----------------------------------------------------------------------------
+# Stronger drivers on clock nets with slow edges
+# ----------------------------------------------------------------------------
+
+if {[llength $clock_buffer_ladder]} {
+  size_clock_buffers
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
 # Repair at both corners
 # ----------------------------------------------------------------------------
 

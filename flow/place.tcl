@@ -137,7 +137,9 @@ foreach {unit pattern box} $unit_regions {
     $unit [dict get $unit_cells $unit] [dict get $unit_area $unit] $x0 $x1 $y0 $y1 \
     [expr {100.0 * [dict get $unit_area $unit] / $region_area}]]
 }
-puts "place: [dict size $shared] cells in the fan-in of more than one unit left free"
+if {[llength $unit_regions]} {
+  puts "place: [dict size $shared] cells in the fan-in of more than one unit left free"
+}
 
 # Registers behind a port: through buffers and inverters from an input to
 # the registers that it reaches, or from an output back to its register

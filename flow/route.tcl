@@ -86,6 +86,9 @@ foreach corner $corner_names {
 }
 
 global_route -start_incremental
+if {[llength $clock_buffer_ladder]} {
+  size_clock_buffers
+}
 repair_setup $routed_setup_margin
 repair_timing -hold -hold_margin $routed_hold_margin
 buffer_input_ports
