@@ -51,7 +51,7 @@ grade-equivalence: grade-synth
 	$(GRADE_MAKE) equivalence EQUIV_DIR=build/eqcheck/grade1200_synth
 
 .PHONY: grade-place grade-detail grade-route grade-final grade-check grade-early grade-picture \
-        grade-checks grade-port-paths signoff-1200 views-1200 views-1200-load
+        grade-checks grade-port-paths signoff-1200 views-1200 views-1200-load pictures-1200
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -115,3 +115,12 @@ views-1200: grade-final
 
 views-1200-load:
 	$(GRADE_MAKE) views-load VIEW_BUDGET=$(GRADE_BUDGET_PS) VIEW_RETURN=north
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+pictures-1200: grade-final
+	@mkdir -p $(PICTURE_DIR)
+	$(PICTURE_CMD) --def $(GRADE_DIR)/final.def --netlist $(GRADE_DIR)/final.v --width 600 \
+	  --title "csb_port-1200, $(PICTURE_RUN)" --out $(PICTURE_DIR)/grade1200.png
