@@ -13,6 +13,12 @@ SS, the READY fan-out paths have 139.9 ps to spare at the base's 420 ps budget a
 515 ps. Rows C1 and C2 are faults later found in the ECO revision's sign-off configuration,
 each with a failing case and the runs that cover its fix.
 
+Rows G1 to G5 come from the review of the 1,200 MHz speed grade, which worked the grade's
+budgets through the plan and the release run's figures. Rows P1 to P5 come from two reviews
+of the RTL patch of that revision (rtl_1200/), each given the specification and the change
+alone: the first review showed P1 and P2 in the patch's first form, and the second, on the
+patch as it stands, found P3 and the behaviour that P4 and P5 record.
+
 +---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
 | Finding | Failing case                               | Severity | Fix or reason for none                     | Covering test or run           | Status |
 +=========+============================================+==========+============================================+================================+========+
@@ -118,4 +124,74 @@ each with a failing case and the runs that cover its fix.
 |         | where the ECO may touch only the 479 at    |          | and the exception names only the           |                                |        |
 |         | and behind the read-return pins, so a hold |          | read-return pins and their cells           |                                |        |
 |         | cell changed elsewhere would have passed.  |          | (``m_axi_r*``, ``port_m_axi_r*``).         |                                |        |
++---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
+| G1      | At 515 ps and 0.938 ns the ECO revision    | high     | Each memory channel has its own part of    | path-class report at 515 ps of | closed |
+|         | had WREADY +43.6, AWREADY +50.7, ARREADY   |          | the east edge, its READY pin at the        | the placed and routed          |        |
+|         | +46.2, inputs +61.7 and outputs +85.5 ps.  |          | middle, and every channel's registers in a | revision, runs r14 to r16;     |        |
+|         | At 0.833 ns each loses 105 ps and fails,   |          | 4 um band along its pins, the read-return  | sign-off timing, runs r17 and  |        |
+|         | the inputs because the read-return         |          | registers and RREADY's beside their pins.  | r18                            |        |
+|         | registers sat up to 270 um from their      |          | Repair on the routes aims past zero.       |                                |        |
+|         | northern pins.                             |          |                                            |                                |        |
++---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
+| G2      | A reset-crossing bound taken from the link | high     | Both reset-pin crossings keep a fixed 938  | sign-off timing of the reset   | closed |
+|         | clock or the 20 ns minimum reset is over   |          | ps bound in every revision, with the       | crossings, runs r17 and r18;   |        |
+|         | the locked 0.938 ns, and one in the shared |          | reason beside it. The first loads stand at | base and ECO rebuilt byte for  |        |
+|         | constraints would change the base and the  |          | the pin, the tree's mean latency stays     | byte, run r18                  |        |
+|         | ECO. The path spends 839 ps before any     |          | near the release's (364 ps), and the       |                                |        |
+|         | cell.                                      |          | minimum reset length of 21 ns is derived   |                                |        |
+|         |                                            |          | from the bound.                            |                                |        |
++---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
+| G3      | The locked limits allow a core period up   | high     | The revision's own limits file, included   | early check failing at 938 ps  | closed |
+|         | to 0.938 ns and a memory delay from 0.42   |          | ahead of the block's, binds 0.833 ns and   | and at 420 ps, run r15; CI     |        |
+|         | ns, so an SDC that falls back to 938 and   |          | 0.515 ns in func. The constraints read     | early check of the revision    |        |
+|         | 420 ps signs a 1,066 MHz layout off as the |          | both figures from the mode's variables     |                                |        |
+|         | 1,200 MHz grade.                           |          | with no default and stop when one is       |                                |        |
+|         |                                            |          | unset.                                     |                                |        |
++---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
+| G4      | An RTL change for the grade in the shared  | high     | The base and ECO build from the frozen     | clean make signoff rebuilding  | closed |
+|         | RTL rebuilds a different base and ECO, and |          | RTL. The grade's patch (rtl_1200/) is      | the base and ECO byte for byte |        |
+|         | the ECO script then runs on a base it was  |          | applied to a copy that only csb_port-1200  | beside the revision, run r18   |        |
+|         | not written for. A clock gate on the W     |          | builds, was reviewed (rows P1 and P2),     |                                |        |
+|         | registers would put a gate on a port path. |          | passes the unchanged testbench and is      |                                |        |
+|         |                                            |          | proved against its netlists. No clock gate |                                |        |
+|         |                                            |          | is added.                                  |                                |        |
++---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
+| G5      | The release netlist fills the core to      | medium   | The revision sets the release outline by   | floorplan record, 47.99% at    | closed |
+|         | 48.0%. A netlist 2.7% larger needs a       |          | script and synthesizes its patched RTL     | the start, run r15; die area   |        |
+|         | 76,190 um2 die at 48%, over the 76,000 um2 |          | like the release's netlist, which keeps    | in sign-off, runs r17 and r18  |        |
+|         | goal, or starts the fixed outline above    |          | the area (11,184.1 against 11,197.8 um2    |                                |        |
+|         | 48%.                                       |          | after the scan swap). Timing is won by     |                                |        |
+|         |                                            |          | placement and repair.                      |                                |        |
++---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
+| P1      | With the first form of the frame-number    | medium   | The sender reports each FS beat in step    | second review's cycle-level    | closed |
+|         | patch, a link reset in the cycle in which  |          | with its FIFO write. The channel's flag is | runs (reset in the pick, grant |        |
+|         | the FS was granted, one cycle after it, or |          | cleared only by that report with the link  | and write cycles, FIFO full);  |        |
+|         | while the sender waited for FIFO room      |          | side out of reset, and a link reset in     | reset_link at 0.833 ns, sign-  |        |
+|         | still lost the number: the link showed FS  |          | FRAME_ACTIVE or FRAME_ENDING with the flag | off runs r17 and r18           |        |
+|         | 4 and then FS 6.                           |          | set gives the number back.                 |                                |        |
++---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
+| P2      | With the first form, a CLEAR after the     | low      | The flag, which CLEAR clears, replaces the | second review's wrap cases     | closed |
+|         | offer of FS 0xFFFF left the guard          |          | comparison. A CLEAR in the reset's own     | with CLEAR at each offset      |        |
+|         | (frame_number equal to the successor of    |          | cycle still wins.                          |                                |        |
+|         | sent_number) true, so the first FS after a |          |                                            |                                |        |
+|         | link reset carried 0xFFFF where CLEAR      |          |                                            |                                |        |
+|         | requires 1.                                |          |                                            |                                |        |
++---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
+| P3      | The new port of the re-pacer's two         | low      | The port lists are realigned. The change   | synthesized netlist compared   | closed |
+|         | instances broke the column of their port   |          | is white space alone, and the synthesized  | with the unaligned one         |        |
+|         | lists.                                     |          | netlist is the same byte for byte.         |                                |        |
++---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
+| P4      | An FS written into the link FIFO and then  | low      | None in RTL: the core side cannot see      | second review's flush case;    | open   |
+|         | emptied by a link reset keeps its number,  |          | whether the beat left the FIFO, and        | reset_link                     |        |
+|         | so a reset that cuts such an FS leaves a   |          | closing it needs a report from the link    |                                |        |
+|         | gap, and two in a row leave two (FS 1, 2,  |          | side. The specification states the         |                                |        |
+|         | 5). The testbench accepts one missing      |          | behaviour (section 5.6).                   |                                |        |
+|         | number after a reset.                      |          |                                            |                                |        |
++---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
+| P5      | The frozen RTL of the base and ECO         | medium   | Not changed: the released revisions keep   | reset_link at 0.833 ns on the  | open   |
+|         | revisions takes the number at the FS       |          | their frozen RTL. The fix is the patch of  | released RTL (fails, run r16)  |        |
+|         | offer, so a link reset between the offer   |          | the 1,200 MHz revision, and the            |                                |        |
+|         | and the FIFO write leaves a gap at any     |          | Integration Notes state the behaviour of   |                                |        |
+|         | clock period. The testbench meets that     |          | the released revisions.                    |                                |        |
+|         | window only at 0.833 ns.                   |          |                                            |                                |        |
 +---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
