@@ -14,6 +14,21 @@ csb_port,setup_slack_ns,0.014594
 csb_port,synth_cells,59826
 csb_port,timed_endpoints,83826
 csb_port,wire_length_um,878376
+csb_port-1200,bench_capture_gbps,86.79
+csb_port-1200,cell_area_um2,13057.3
+csb_port-1200,core_area_um2,72608.7
+csb_port-1200,die_area_um2,75537.5
+csb_port-1200,die_aspect,3.9068
+csb_port-1200,excepted_endpoints,270
+csb_port-1200,exceptions,11
+csb_port-1200,hold_slack_ns,0.00982
+csb_port-1200,max_delays_ns,1.771
+csb_port-1200,period_ns,0.833
+csb_port-1200,power_mw,132.568
+csb_port-1200,setup_slack_ns,0.00911
+csb_port-1200,synth_cells,59820
+csb_port-1200,timed_endpoints,83858
+csb_port-1200,wire_length_um,876150
 csb_port-eco,bench_capture_gbps,77.17
 csb_port-eco,cell_area_um2,13224
 csb_port-eco,core_area_um2,72608.7
