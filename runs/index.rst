@@ -28,6 +28,10 @@ r11  8634c54  ECO, partial sign-off    +12.3     0       +11.9  --        --   -
 r12  afae584  ECO, partial sign-off    +12.3     0       +11.9  --        --   --
 r13  afae584  clean run, base, PASS    +14.6     0       +7.4   0         0    13,175 um2
 r13  afae584  clean run, ECO, PASS     +12.3     0       +11.9  0         0    13,224 um2
+r14  5206fde  what-if at 0.833 ns      -61.4     --      --     --        --   --
+r15  41dafb4  1200, detailed placement +40.8     0       --     13 edges  --   11,431 um2
+r16  41dafb4  1200, partial sign-off   +6.9      0       +9.5   0         0    --
+r17  f17aaf6  1200, whole sign-off     +9.1      0       +9.8   0         0    13,057 um2
 ===  =======  =======================  ========  ======  =====  ========  ===  ==========
 
 Hold is the worst over both modes; in r04 and r05 it is in shift mode, and
@@ -39,4 +43,8 @@ ECO revision built on the r07 base at the 515 ps budget. The r01 and r02 netlist
 commit repeats them exactly; their records give the time of the RTL. Cell
 area is the synthesized standard-cell area, but for r02, which gives it
 after the scan swap. Run r13 is the clean ``make signoff`` of release 1.0,
-both revisions from one fresh clone.
+both revisions from one fresh clone. Run r14 times the release's routed ECO layout at the
+1,200 MHz revision's 0.833 ns and 515 ps without laying it out again. Runs r15 to r17 are the
+``csb_port-1200`` revision: r15 at detailed placement on the estimate with ideal clocks, r16
+the sign-off command's slack and electrical checks on its first routed layout, r17 the whole
+run on the patched layout.

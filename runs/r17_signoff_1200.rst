@@ -44,12 +44,14 @@ shift setup   +510.3   +624.4   +685.9
 shift hold    +32.4    +18.8    +9.8
 ============  =======  =======  =======
 
-The worst setup path is the reset crossing from ``rst_link_n`` into the core domain's first
-stage, which keeps its fixed 938 ps bound with a mean tree latency of 352.3 ps at SS. The
-memory-port classes had the following slack on extracted wires at SS
-(``scripts/path_classes.tcl``), in ps: WREADY +12.4, AWREADY +23.9, ARREADY +20.2, inputs
-+21.4 and outputs +96.6. Port-register skew was 15.6 ps against the 30 ps limit, clock skew
-47.7 ps and the clock-pin slew at TT 29.3 ps.
+The worst setup path is the WREADY fan-out to ``u_spill.u_writer.m_axi_wdata[184]``. The
+memory-port classes had the following worst slack in sign-off's timing at SS, in ps: WREADY
++9.1, AWREADY +23.5, ARREADY +16.8, inputs +20.0 and outputs +96.3. The path-class report on
+the flow's own extraction read them 3 to 4 ps better (+12.4, +23.9, +20.2, +21.4 and +96.6).
+The reset crossings keep their fixed 938 ps bound with a mean tree latency of 352.3 ps at
+SS, the one from ``rst_link_n`` with +25.6 ps and the one from ``rst_core_n`` with +46.2 ps.
+Port-register skew was 15.6 ps against the 30 ps limit, clock skew 47.7 ps and the clock-pin
+slew at TT 29.3 ps.
 
 4. Layout figures
 =================

@@ -8,74 +8,93 @@ unit checks the header ECC and the payload CRC-16 and writes lines into a
 and reads frames back, and a re-pacer regenerates frame and line packets with
 fresh ECC and contiguous frame numbers, interleaves channels by line, and
 drops whole frames when the memory falls behind. The block is one flat ASAP7
-level at 1,066 MHz with 20 SRAMs, in a strip about four times as tall as it
-is wide. It comes in two revisions: the base, and an ECO revision that moves
+level with 20 SRAMs, in a strip about four times as tall as it is wide. It
+comes in three revisions: the base at 1,066 MHz, an ECO revision that moves
 the AXI4 read-return pins to the northern half of the east edge and raises
-the memory-port budget from 420 to 515 ps.
+the memory-port budget from 420 to 515 ps, and `csb_port-1200`, laid out
+afresh at 1,200 MHz for the 9,600 MT/s frame memory with the ECO revision's
+pins and budget.
 
 ![Routed base revision, cells by unit and pins by interface (run r13)](runs/r13_base_small.png)
 
-**Release 1.0** is commit afae584. One `make signoff` from a clean checkout
-of that commit (run r13) gave SIGNOFF PASS for both revisions, and the
-project's own checks passed on both layouts. Later commits change only
-documents, run records, pictures and the scripts that read the views, so
-`make signoff` rebuilds the same layouts from them. The release notes are in
-doc/integration.rst, section 11.
+**Release 1.1** adds `csb_port-1200` beside the two revisions of release 1.0
+(commit afae584), whose RTL and scripts it leaves as they were. The
+revision's whole sign-off run r17 gave SIGNOFF PASS. The release run r18, one
+clean `make signoff` of all three revisions, is recorded in
+runs/r18_release.rst. The release notes are in doc/integration.rst, section 11.
 
 The specification is doc/spec.rst, the ports and registers doc/interface.rst,
 the chip-level rules and release notes doc/integration.rst, the review of the
 plan doc/design_review.rst, the protocol models doc/models.rst and the ECO
-revision note doc/eco.rst. The RTL is frozen at commit 29e6414.
+revision note doc/eco.rst. The RTL is frozen at commit 29e6414. The 1,200 MHz
+revision builds from a copy of it with the patch in rtl_1200/ applied.
 
 ## Targets and results
 
 The following table compares the specification's targets with the measured
-figures of the release run r13 (commit afae584) for both revisions;
-runs/index.rst lists every run. Timing is the sign-off command's, on
+figures: the base and ECO revisions from the release 1.0 run r13 (commit
+afae584), and `csb_port-1200` from its whole sign-off run r17 (commit
+f17aaf6). runs/index.rst lists every run. Timing is the sign-off command's, on
 extracted parasitics with 5% OCV.
 
-| Target | Specification | Base revision | ECO revision |
-|---|---|---|---|
-| Core clock setup, SS | 1,066 MHz (0.938 ns) | +14.6 ps | +12.3 ps |
-| Hold, both modes, every corner | at least 0 | +7.4 ps at FF | +11.9 ps at FF |
-| Link clock setup | 250 MHz | met in both modes | met in both modes |
-| Scan shift setup, SS | 100 MHz | +659.0 ps | +659.0 ps |
-| Memory-port budget | 420 ps base, 515 ps ECO | met at 420 ps, +138.8 ps worst | met at 515 ps, +43.6 ps worst |
-| Port-register skew | within 30 ps | 22.4 ps | 22.2 ps |
-| Clock-pin slew at TT | at most 60 ps | 31.7 ps | 32.5 ps |
-| ECO change | at most 3% of cells | | 1.71% (991 added, 151 resized, 262 moved; 2.27% with 458 removed) |
-| ECO clock tree, macros, other pins | unchanged | | unchanged, frozen check |
-| Capture throughput | at least 72 Gb/s | 77.17 Gb/s (bench workload) | same RTL |
-| Size | about 50,000 cells, 20 SRAMs | 59,826 cells synthesized, 20 SRAMs | same netlist logic |
-| SLVT share | at most 28% of cells | 0% | 0% |
-| Outline | strip about 4:1, 48% start | 3.91:1, 48.0% at the floorplan, 51.3% routed | same outline, 51.4% routed |
-| Die area | at most 76,000 um2 | 75,537.5 um2 | 75,537.5 um2 |
-| Routing layers | M1 to M7 | 0 violations | 0 violations |
-| Static IR drop | 3% per rail | 1.19% (estimate) | 1.18% (estimate) |
-| Coverage | 90% of lines and branches | 99.3% and 98.1% | same bench |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Target | Specification | Base revision | ECO revision | csb_port-1200 |
+|---|---|---|---|---|
+| Core clock setup, SS | 1,066 MHz (0.938 ns); 1,200 MHz (0.833 ns) for csb_port-1200 | +14.6 ps | +12.3 ps | +9.1 ps |
+| Hold, both modes, every corner | at least 0 | +7.4 ps at FF | +11.9 ps at FF | +9.8 ps at FF |
+| Link clock setup | 250 MHz | met in both modes | met in both modes | met in both modes |
+| Scan shift setup, SS | 100 MHz | +659.0 ps | +659.0 ps | +510.3 ps |
+| Memory-port budget | 420 ps base, 515 ps ECO and csb_port-1200 | met at 420 ps, +138.8 ps worst | met at 515 ps, +43.6 ps worst | met at 515 ps, +9.1 ps worst (WREADY fan-out) |
+| Port-register skew | within 30 ps | 22.4 ps | 22.2 ps | 15.6 ps |
+| Clock-pin slew at TT | at most 60 ps | 31.7 ps | 32.5 ps | 29.3 ps |
+| Clock-tree slew, every pin, corner and mode | at most 50 ps | **missed: 71.9 ps, 21 pins over at SS** | **missed: 71.9 ps, 21 pins over at SS** | **missed: 53.5 ps, 6 pins over at SS** |
+| ECO change | at most 3% of cells | | 1.71% (991 added, 151 resized, 262 moved; 2.27% with 458 removed) | |
+| ECO clock tree, macros, other pins | unchanged | | unchanged, frozen check | |
+| Capture throughput | at least 72 Gb/s | 77.17 Gb/s (bench workload) | same RTL | 86.79 Gb/s at 0.833 ns |
+| Size | about 50,000 cells, 20 SRAMs | 59,826 cells synthesized, 20 SRAMs | same netlist logic | 59,820 cells from the patched RTL |
+| SLVT share | at most 28% of cells | 0% | 0% | 0% |
+| Outline | strip about 4:1, 48% start | 3.91:1, 48.0% at the floorplan, 51.3% routed | same outline, 51.4% routed | same outline, 47.99% at the floorplan, 51.1% routed |
+| Die area | at most 76,000 um2 | 75,537.5 um2 | 75,537.5 um2 | 75,537.5 um2 |
+| Routing layers | M1 to M7 | 0 violations | 0 violations | 0 violations |
+| Static IR drop | 3% per rail | 1.19% (estimate) | 1.18% (estimate) | 1.09% (estimate) |
+| Coverage | 90% of lines and branches | 99.3% and 98.1% | same bench | 99.2% and 97.8% |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 IR drop and every path through an SRAM rest on the SRAMs' typical-only views
-and stated power, so those figures are estimates.
-
+and stated power, so those figures are estimates. The clock-tree slew is
+measured by the project's own check (scripts/clock_slew.tcl), which this
+release adds. 
 ## Status
 
-Both revisions are routed to GDS and signed off by `signoff` from one
-clean `make signoff` (run r13, commit afae584), and the project's scan-shift,
-four-state and SLVT checks pass on both routed netlists. signoff/pending is
-empty. The hand-off views of both revisions are built by `make views` and
-`make eco-views` and read back as the chip would by `make views-load` and
-`make eco-views-load`. Nothing is open.
+All three revisions are routed to GDS and signed off by `signoff`, the base
+and the ECO revision in run r13 and `csb_port-1200` in run r17. The project's
+scan-shift, four-state and SLVT checks pass on all three routed netlists. The
+new clock-tree slew check fails on all three, so `make signoff` exits with an
+error, and signoff/pending lists the misses with their figures and pins:
 
-The known weaknesses are the following.
+- In the released base and ECO revisions, 21 clock-tree pins are over the
+  50 ps limit at SS (worst 71.9 ps at an SRAM's clock buffer). Their fix is a
+  job of its own, because those revisions stay as released.
+- In `csb_port-1200`, 6 pins of one gated branch are over it at SS (worst
+  53.5 ps) after three tries: sizing the tree's buffers after the tree and on
+  extracted wires, and repeaters on long clock wires, which cost setup.
+- In `csb_port-1200` the units are not held to the floorplan's regions. Five
+  tries at holding the capture units in the west band cost 44 to 502 ps of
+  setup at 0.833 ns (run r15), so the units are placed freely.
 
-- The reset crossing from `rst_core_n` has only 14.6 ps at SS in the base
-  (12.3 ps in the ECO), because its bound counts the reset input delay from
-  the mean clock arrival.
+The other known weaknesses are the following.
+
+- The frozen RTL of the base and ECO revisions takes a frame number when an
+  FS is offered, so a link reset before the FS reaches the link FIFO leaves a
+  gap in the numbers. The testbench meets that window only at 0.833 ns, and
+  `csb_port-1200` carries the fix. An FS that reached the FIFO and is emptied
+  by the reset keeps its number in every revision.
+- The reset crossings from `rst_core_n` have the least setup slack in the
+  base (+14.6 ps) and the ECO revision (+12.3 ps), because their fixed 938 ps
+  bound counts the reset input delay from the mean clock arrival. In
+  `csb_port-1200` they keep +25.6 ps, and its least slack is on the WREADY
+  fan-out, +9.1 ps at 515 ps.
 - The base's read-return inputs have 8.0 ps of hold at FF through the timing
   model.
-- The units are not held to the floorplan's regions, and the capture units
-  spread into the south zone and the east band.
 - The scan-shift hold check into the other domain's reset synchronizer is
   waived, with its reason in constraints/shift.sdc.
 
@@ -87,16 +106,20 @@ The test command, which CI runs, is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the flow through detailed placement, the floorplan check, the
-equivalence check of the placed netlist against the RTL, and the early
-sign-off of the placed DEF against both revisions' constraints and budgets.
-`make signoff` rebuilds both revisions to GDS and runs the sign-off command
-and the project's own checks (scan shift, unknown outputs, SLVT share) on
-each. `make signoff-base` and `make signoff-eco` run one revision.
-`make eco` builds the ECO revision on the base's routed database, `make
-views` and `make eco-views` write the hand-off views (GDS, LEF, Liberty,
-netlist, SPEF, SDC), `make views-load` and `make eco-views-load` read them
-back as the chip would, `make pictures` draws both layouts, and `make model`
-runs the protocol models.
+equivalence check of the placed netlist against the RTL, the early sign-off
+of the placed DEF against both released revisions' constraints and budgets,
+and for `csb_port-1200` its flow through detailed placement, its floorplan
+check and its early sign-off. `make signoff` rebuilds all three revisions to
+GDS and runs the sign-off command and the project's own checks (scan shift,
+unknown outputs, SLVT share, clock-tree slew, and at 1,200 MHz the
+memory-port paths) on each. `make signoff-base`, `make signoff-eco` and `make
+signoff-1200` run one revision. `make eco` builds the ECO revision on the
+base's routed database, `make grade-final` lays out `csb_port-1200`, `make
+views`, `make eco-views` and `make views-1200` write the hand-off views (GDS,
+LEF, Liberty, netlist, SPEF, SDC), `make views-load`, `make eco-views-load`
+and `make views-1200-load` read them back as the chip would, `make pictures`
+and `make pictures-1200` draw the layouts, and `make model` runs the protocol
+models.
 
 Build results go to `build/`, which may be a link to a cache folder.
 
