@@ -29,7 +29,7 @@ r12  afae584  ECO, partial sign-off    +12.3     0       +11.9  --        --   -
 r13  afae584  clean run, base, PASS    +14.6     0       +7.4   0         0    13,175 um2
 r13  afae584  clean run, ECO, PASS     +12.3     0       +11.9  0         0    13,224 um2
 r14  5206fde  what-if at 0.833 ns      -61.4     --      --     --        --   --
-r15  41dafb4  1200, detailed placement +40.8     0       --     13 edges  --   11,431 um2
+r15  41dafb4  1200, detailed placement +40.8     0       --     --        --   11,431 um2
 r16  41dafb4  1200, partial sign-off   +6.9      0       +9.5   0         0    --
 r17  f17aaf6  1200, whole sign-off     +9.1      0       +9.8   0         0    13,057 um2
 ===  =======  =======================  ========  ======  =====  ========  ===  ==========
