@@ -9,15 +9,19 @@ Camera Speed-Bridge Port Integration Notes
 The chip carries two copies of ``csb_port``, each a flat hardened block with four cameras, a
 port of its own to the memory subsystem and an emulator link of its own. The copies share
 ``clk_core``. Each copy is delivered with its GDS, LEF, Liberty views, netlist, SPEF and
-SDC, for the base revision and for the ECO revision. The ports, packet formats and registers
+SDC, for the base revision, the ECO revision and the 1,200 MHz revision ``csb_port-1200``.
+The chip takes one of them for both copies: the base or the ECO revision with the
+8,533 MT/s frame memory, and ``csb_port-1200`` with the 9,600 MT/s grade. The ports, packet formats and registers
 are specified in the Camera Speed-Bridge Port Interface, and the behaviour behind them in the
 Camera Speed-Bridge Port Specification.
 
-The block is a strip of 139.05 x 543.24 um (75,537.5 um2) in both revisions. Cameras connect
-on the west edge, the memory subsystem on the east edge and the emulator link on the north
-edge. Test ports are on the south edge. The camera inputs have a 330 ps budget, so the PHY
-adapters must abut the west edge. Every figure in these notes comes from the release run r13
-at commit afae584, unless another run is named.
+The block is a strip of 139.05 x 543.24 um (75,537.5 um2) in all three revisions, with its
+macros in the same places, so that any revision drops into the same place on the chip.
+Cameras connect on the west edge, the memory subsystem on the east edge and the emulator link
+on the north edge. Test ports are on the south edge. The camera inputs have a 330 ps budget,
+so the PHY adapters must abut the west edge. Every figure of the base and ECO revisions in
+these notes comes from the release run r13 at commit afae584, and every figure of
+``csb_port-1200`` from its sign-off run r17, unless another run is named.
 
 ---------
 2. Clocks
@@ -25,12 +29,12 @@ at commit afae584, unless another run is named.
 
 The clocks are given in the following table.
 
-============  =====================  ==============================================
-Port          Functional mode        Source
-============  =====================  ==============================================
-``clk_core``  1,066 MHz              the memory controller's clock (8,533 MT/s / 8)
-``clk_link``  250 MHz, asynchronous  the emulator link
-============  =====================  ==============================================
+============  ==============================================  ==============================================
+Port          Functional mode                                 Source
+============  ==============================================  ==============================================
+``clk_core``  1,066 MHz, and 1,200 MHz for ``csb_port-1200``  the memory controller's clock (the memory's rate / 8)
+``clk_link``  250 MHz, asynchronous                           the emulator link
+============  ==============================================  ==============================================
 
 ``clk_core`` is the clock of the memory subsystem's AXI4 port, and the memory-port budgets
 count from the mean clock arrival at the block's port registers. The chip's clock tree must
@@ -47,8 +51,10 @@ transaction outlives a reset on one side only. AXI4 requires ARESETn to rise syn
 the clock. The block synchronizes its resets, but the memory subsystem's port may not, so the
 chip must release ``rst_core_n`` synchronously to ``clk_core``.
 
-Each reset must be held low for at least 16 ``clk_core`` cycles and 5 ``clk_link`` cycles
-(20 ns at the nominal rates), alone or together, with both clocks running. Either reset may be
+Each reset must be held low for at least 16 ``clk_core`` cycles, 5 ``clk_link`` cycles and
+21 ns, alone or together, with both clocks running. The 21 ns, which bind at the nominal rates
+of either grade, are the five link cycles after the fixed 0.938 ns bound of the reset pin's
+path into the other domain. Either reset may be
 applied alone, and what that does is given in the specification (section 3.2). After a core
 reset the registers hold their reset values, so the emulator must configure the block again.
 With ``test_mode`` at 1 the reset ports reach the logic without their synchronizers.
@@ -70,8 +76,8 @@ AxLOCK, AxQOS, AxREGION, user signals  0
 =====================================  ==========
 
 The memory subsystem must accept W data before its AW, as AXI4 allows. The memory-port
-budgets are 420 ps on the base revision and 515 ps on the ECO revision, inputs and outputs
-alike. Each copy writes up to about 73 Gb/s and reads up to about 32 Gb/s. The frame-memory
+budgets are 420 ps on the base revision and 515 ps on the ECO revision and ``csb_port-1200``,
+inputs and outputs alike. Each copy writes up to about 73 Gb/s and reads up to about 32 Gb/s. The frame-memory
 rings of the four cameras of a copy, and those of the two copies, must not overlap, and the
 block does not check this.
 
@@ -81,7 +87,11 @@ block does not check this.
 
 The emulator's receiver must take ``link_tx_sot`` as the start of a packet and discard any
 packet that a start mark ends early. A reset of either domain can cut a packet on ``link_tx_``,
-and the receiver is not reset with the block. Configuration responses are long packets of DT
+and the receiver is not reset with the block. After a link reset the frame numbers on the
+link can show a gap. In the base and ECO revisions a reset can take the number of a frame
+whose FS never left the block; ``csb_port-1200`` gives that number back, and in every
+revision an FS that reached the link FIFO and was emptied by the reset keeps its number. The
+emulator must therefore take a frame number after a link reset as the start of a new count. Configuration responses are long packets of DT
 0x39 on VC 0, sent between the replayed packets. On ``link_rx_`` the emulator must hold each
 word until ``link_rx_ready`` takes it, and ``link_rx_ready`` is low during either reset. The
 two copies have separate links, so their output VCs may repeat between them.
@@ -95,29 +105,36 @@ revisions' abstracts place them, are given in the following table in um from the
 (east and west) or the west end (north and south). Within its span the pin placer puts each
 pin near its loads, and each revision's LEF records the exact positions.
 
-========================================  =====  ================  ================
-Pins                                      Edge   Base              ECO
-========================================  =====  ================  ================
-``cam0_*``                                west   86.80 to 135.76   same
-``cam1_*``                                west   148.52 to 184.52  same
-``cam2_*``                                west   271.69 to 274.96  same
-``cam3_*``                                west   407.44 to 410.70  same
-``m_axi_r*`` (265 pins)                   east   0.78 to 257.48    274.14 to 540.73
-``m_axi_ar*``                             east   148.91 to 260.75  same
-``rst_core_n``, ``clk_core``              east   270.64, 271.64    same
-``m_axi_aw*``                             east   282.54 to 458.03  same
-``m_axi_w*``                              east   285.90 to 336.20  same
-``m_axi_b*``                              east   285.32 to 541.84  same
-``link_*``                                north  4.14 to 76.14     same
-``rst_link_n``, ``clk_link``              north  55.69, 55.79      same
-``scan_in[i]``, ``scan_out[i]``           south  3.85 to 135.23    same
-``test_mode``, ``scan_en``                south  55.69, 65.58      same
-========================================  =====  ================  ================
+========================================  =====  ================  ================  ================
+Pins                                      Edge   Base              ECO               csb_port-1200
+========================================  =====  ================  ================  ================
+``cam0_*``                                west   86.80 to 135.76   same              83.34 to 101.39
+``cam1_*``                                west   148.52 to 184.52  same              135.85 to 158.03
+``cam2_*``                                west   271.69 to 274.96  same              271.69 to 274.96
+``cam3_*``                                west   407.44 to 410.70  same              407.44 to 410.70
+``m_axi_r*`` (265 pins)                   east   0.78 to 257.48    274.14 to 540.73  282.54 to 401.96
+``m_axi_ar*``                             east   148.91 to 260.75  same              217.36 to 260.75
+``rst_core_n``, ``clk_core``              east   270.64, 271.64    same              270.64, 271.64
+``m_axi_aw*``                             east   282.54 to 458.03  same              518.80 to 530.22
+``m_axi_w*``                              east   285.90 to 336.20  same              407.44 to 490.19
+``m_axi_b*``                              east   285.32 to 541.84  same              535.12 to 542.41
+``link_*``                                north  4.14 to 76.14     same              31.98 to 90.73
+``rst_link_n``, ``clk_link``              north  55.69, 55.79      same              67.31, 64.04
+``scan_in[i]``, ``scan_out[i]``           south  3.85 to 135.23    same              3.85 to 135.23
+``test_mode``, ``scan_en``                south  55.69, 65.58      same              69.71, 71.15
+========================================  =====  ================  ================  ================
 
 The ECO revision follows the memory subsystem's revised floorplan. It moves the read-return
 pins from the southern to the northern half of the east edge, between the write pins, and
 holds every other pin and the macros where they are. Its ECO note gives the method and the
 instance delta.
+
+``csb_port-1200`` keeps the ECO revision's sides, with the read return in the northern half
+of the east edge, but is laid out afresh, so its pins stand elsewhere within those sides.
+Each memory channel has a part of the east edge of its own, with its READY input at the
+middle: ``m_axi_arready`` at 239.00 um, ``m_axi_wready`` at 463.12 um, ``m_axi_awready`` at
+526.96 um, and ``link_tx_ready`` at 31.98 um on the north edge. The chip's memory subsystem
+must route each channel to its part.
 
 ---------------
 7. Port budgets
@@ -132,7 +149,7 @@ Ports                                    Clock          Func          Shift
 =======================================  =============  ============  ==========
 ``cam*``                                 ``clk_core``   330 ps        3.0 ns
 ``m_axi_*``, base revision               ``clk_core``   420 ps        3.0 ns
-``m_axi_*``, ECO revision                ``clk_core``   515 ps        3.0 ns
+``m_axi_*``, ECO and ``csb_port-1200``   ``clk_core``   515 ps        3.0 ns
 ``link_*``                               ``clk_link``   1.6 ns        3.0 ns
 resets, ``scan_*``, ``test_mode``        own clock      470 ps        3.0 ns
 =======================================  =============  ============  ==========
@@ -162,12 +179,15 @@ Test            +72.3       +20.2       +65.3       +20.9
 The block's supply pins are its vertical M7 straps (VDD and VSS at 10.8 um pitch), and nothing
 in the block is routed above M7. The chip's grid connects to them from above. For analysis the
 banks take 2.0 mW each and the four smaller macros 0.8 mW each, 35.2 mW per copy. In the
-workload run the sign-off command read 121.6 mW at TT for either revision, of which 96.5 mW
-come from the SRAMs. The SRAMs' power tables are typical only, so the figure is an estimate.
+workload run the sign-off command read 121.6 mW at TT for either released revision, of which
+96.5 mW come from the SRAMs, and 132.6 mW for ``csb_port-1200`` at 1,200 MHz, of which
+103.7 mW come from the SRAMs. The SRAMs' power tables are typical only, so the figures are
+estimates.
 
 Static IR drops add across the hierarchy, so the chip's limit is shared between the levels.
 The block holds its own drop to 3% per rail, measured from its M7 pins, and used
-1.19% (8.3 mV) of it in the base and 1.18% in the ECO revision (estimates). The chip's grid must
+1.19% (8.3 mV) of it in the base, 1.18% in the ECO revision and 1.09% (7.6 mV) in
+``csb_port-1200`` with the workload's activity at 1,200 MHz (estimates). The chip's grid must
 hold the drop from the chip's supply to those pins within the chip's limit less 3%.
 
 -------
@@ -186,6 +206,12 @@ Chains    Clock         Length  Ports
 15        ``clk_link``  450     ``scan_in[15]``, ``scan_out[15]``
 ========  ============  ======  ===================================
 
+``csb_port-1200`` has 19,389 scan flip-flops, eight more than the released revisions, in the
+same 16 chains, stitched by location afresh: chains 0 to 14 of ``clk_core`` hold 1,262 or
+1,263 flip-flops each and chain 15 of ``clk_link`` 450, so the inversion of each chain follows
+its length as in the table. The scan-chain report of ``make signoff`` gives each
+chain's length.
+
 In shift mode ``scan_en`` and ``test_mode`` are 1, and ``scan_en`` is also the test enable of
 every clock gate. A scan shift through every chain of each revision's routed netlist (16
 chains, 0 wrong bits) is part of ``make signoff``.
@@ -194,8 +220,9 @@ chains, 0 wrong bits) is part of ``make signoff``.
 10. Hand-off views
 ------------------
 
-``make views`` writes the base revision's views and ``make eco-views`` those of the ECO
-revision, each from its routed database of the release run. The views are given in the
+``make views`` writes the base revision's views, ``make eco-views`` those of the ECO revision
+and ``make views-1200`` those of ``csb_port-1200``, each from its routed database of the
+release run. The views are given in the
 following table.
 
 ======================  ===============================================================
@@ -235,6 +262,40 @@ The views have the following limits.
 -----------------
 11. Release notes
 -----------------
+
+11.1 Release 1.1
+~~~~~~~~~~~~~~~~
+
+Release 1.1 adds ``csb_port-1200`` for the 9,600 MT/s frame memory, at a core clock of
+1,200 MHz, with the ECO revision's sides and 515 ps memory-port budget. Its clean ``make
+signoff`` beside the two released revisions is run r18, and its own whole sign-off run r17
+gave SIGNOFF PASS. It delivers the views of section 10 from its own routed database
+(``make views-1200``), which ``make views-1200-load`` reads as the chip would. The revisions
+of the release are given in the following table.
+
+=================  ==========================================  ===========  ==============
+Revision           Read-return pins                            Core clock   Memory port
+=================  ==========================================  ===========  ==============
+Base               east edge, southern half                    1,066 MHz    420 ps
+ECO                east edge, northern half                    1,066 MHz    515 ps
+``csb_port-1200``  east edge, northern half, own part          1,200 MHz    515 ps
+=================  ==========================================  ===========  ==============
+
+The base and ECO revisions are rebuilt byte for byte as released, from the frozen RTL and
+their scripts. ``csb_port-1200`` is built from the frozen RTL with one patch (the frame number
+of section 5), and from its own floorplan, placement, clock tree and routing. Its known
+weaknesses, beside those of release 1.0 that it shares, are the following.
+
+- Six clock-tree pins of one gated branch have up to 53.5 ps of slew at SS, over the 50 ps
+  limit of the clock-tree stage. The released revisions have 21 such pins, up to 71.9 ps.
+  The sign-off command's clock checks, which judge the clock-pin slew at TT, passed.
+- The units' cells are not held to the plan's regions. The capture units spread over the
+  west band and into the east band, because holding them cost up to 502 ps at 0.833 ns.
+- The WREADY fan-out has the least setup slack, +9.1 ps at SS, so the memory subsystem must
+  meet the 515 ps budget on WREADY exactly.
+
+11.2 Release 1.0
+~~~~~~~~~~~~~~~~
 
 Release 1.0 is commit afae584, whose clean ``make signoff`` (run r13) signed off both
 revisions. It delivers the views of section 10 for the two revisions given in the following
