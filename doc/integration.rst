@@ -158,19 +158,24 @@ In shift mode both clock ports carry the 10 ns scan clock. The budgets in the de
 name an internal register's clock pin as the reference of each port delay, so that SDC is the
 block's own and cannot be read at the chip as it stands. Loaded as a macro, the models give
 the slack at the block's pins that is given in the following table, at the revision's budget
-(``make views-load`` and ``make eco-views-load``, worst of setup and hold in ps).
+(``make views-load``, ``make eco-views-load`` and ``make views-1200-load``, worst of setup and
+hold in ps).
 
-==============  ==========  ==========  ==========  ==========
-Interface       Base, SS    Base, FF    ECO, SS     ECO, FF
-==============  ==========  ==========  ==========  ==========
-Read return     +47.4       +8.0        +22.2       +15.8
-Read address    +73.3       +19.9       +37.2       +19.7
-Write           +64.6       +19.8       +29.1       +20.5
-Cameras         +52.7       +18.6       +52.7       +18.6
-Link            +61.3       +19.3       +61.2       +19.3
-Resets          +64.9       +21.0       +65.5       +21.4
-Test            +72.3       +20.2       +65.3       +20.9
-==============  ==========  ==========  ==========  ==========
+==============  ==========  ==========  ==========  ==========  ==========  ==========
+Interface       Base, SS    Base, FF    ECO, SS     ECO, FF     1200, SS    1200, FF
+==============  ==========  ==========  ==========  ==========  ==========  ==========
+Read return     +47.4       +8.0        +22.2       +15.8       +38.2       +14.0
+Read address    +73.3       +19.9       +37.2       +19.7       +19.1       +14.5
+Write           +64.6       +19.8       +29.1       +20.5       +23.2       +9.9
+Cameras         +52.7       +18.6       +52.7       +18.6       +11.8       +1.1
+Link            +61.3       +19.3       +61.2       +19.3       +60.1       +20.6
+Resets          +64.9       +21.0       +65.5       +21.4       +82.8       +30.7
+Test            +72.3       +20.2       +65.3       +20.9       +20.2       +16.8
+==============  ==========  ==========  ==========  ==========  ==========  ==========
+
+The figures of ``csb_port-1200`` come from ``make views-1200-load`` on the views of the
+release run r18. Its camera inputs keep only 1.1 ps of hold through the fast model, so the
+PHY adapters must keep to the 0 ps least delay of the camera budget exactly.
 
 --------------------
 8. Power and IR drop
@@ -293,6 +298,8 @@ weaknesses, beside those of release 1.0 that it shares, are the following.
   west band and into the east band, because holding them cost up to 502 ps at 0.833 ns.
 - The WREADY fan-out has the least setup slack, +9.1 ps at SS, so the memory subsystem must
   meet the 515 ps budget on WREADY exactly.
+- The camera inputs have 1.1 ps of hold at FF through the fast model, the least of any
+  interface at the block's pins.
 
 11.2 Release 1.0
 ~~~~~~~~~~~~~~~~

@@ -94,7 +94,7 @@ The other known weaknesses are the following.
   `csb_port-1200` they keep +25.6 ps, and its least slack is on the WREADY
   fan-out, +9.1 ps at 515 ps.
 - The base's read-return inputs have 8.0 ps of hold at FF through the timing
-  model.
+  model, and the camera inputs of `csb_port-1200` 1.1 ps.
 - The scan-shift hold check into the other domain's reset synchronizer is
   waived, with its reason in constraints/shift.sdc.
 
