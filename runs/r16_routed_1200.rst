@@ -91,7 +91,23 @@ the released layouts (run r13's base and ECO) it found 21 pins over the 50 ps li
 at TT and 7 at FF, the worst 71.9 ps at ``macro_clock15198/A``, the buffer that hangs an SRAM
 clock pin below the nearest register leaf. The ECO revision has the same pins within 0.02 ps.
 These are listed in signoff/pending. Run with the limit set to 40 ps, the check failed with
-222 readings over it, and at 75 ps it passed. The revision's first patched layout had 17 pins
+222 readings over it, and at 75 ps it passed. The worst slew of each tree is given in the
+following table, in ps. Both modes read the same, since case analysis changes no driver of
+the trees.
+
+==========================  =========  =========  =========
+Layout, tree                SS         TT         FF
+==========================  =========  =========  =========
+Base, ``clk_core``          71.89      63.71      61.40
+Base, ``clk_link``          44.43      38.89      36.74
+ECO, ``clk_core``           71.91      63.72      61.40
+ECO, ``clk_link``           44.46      38.91      36.76
+1200 (run r18), clk_core    53.49      51.30      51.09
+1200 (run r18), clk_link    40.44      35.00      32.86
+==========================  =========  =========  =========
+
+The enable and test-enable pins of the clock gates are data pins, which the clock-path limit
+does not cover; the check reports them apart (up to 244 ps at SS) without judging them. The revision's first patched layout had 17 pins
 over at SS, the worst 64.4 ps at ``clkbuf_3_1__f__021694_/A``, all on gated branches whose
 96-um hops the tree builder left with slow edges.
 

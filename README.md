@@ -46,7 +46,7 @@ extracted parasitics with 5% OCV.
 | Memory-port budget | 420 ps base, 515 ps ECO and csb_port-1200 | met at 420 ps, +138.8 ps worst | met at 515 ps, +43.6 ps worst | met at 515 ps, +9.1 ps worst (WREADY fan-out) |
 | Port-register skew | within 30 ps | 22.4 ps | 22.2 ps | 15.6 ps |
 | Clock-pin slew at TT | at most 60 ps | 31.7 ps | 32.5 ps | 29.3 ps |
-| Clock-tree slew, every pin, corner and mode | at most 50 ps | **missed: 71.9 ps, 21 pins over at SS** | **missed: 71.9 ps, 21 pins over at SS** | **missed: 53.5 ps, 6 pins over at SS** |
+| Clock-tree slew, every pin, corner and mode | at most 50 ps | **missed: 71.9, 63.7, 61.4 ps at SS, TT, FF in both modes; 21 pins over at SS** | **missed: 71.9, 63.7, 61.4 ps; 21 pins over at SS** | **missed: 53.5, 51.3, 51.1 ps; 6 pins over at SS** |
 | ECO change | at most 3% of cells | | 1.71% (991 added, 151 resized, 262 moved; 2.27% with 458 removed) | |
 | ECO clock tree, macros, other pins | unchanged | | unchanged, frozen check | |
 | Capture throughput | at least 72 Gb/s | 77.17 Gb/s (bench workload) | same RTL | 86.79 Gb/s at 0.833 ns |
