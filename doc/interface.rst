@@ -280,11 +280,11 @@ A packet is cut only by a reset. The receiver must take every ``link_tx_sot`` as
 a packet and discard any packet that a start mark ends early.
 
 Frame numbers count up by one for each frame of a channel whose FS is sent, from 1 and
-wrapping from 0xFFFF to 1. After a link reset the next FS of a channel may skip one number,
-when the reset emptied an FS from the link FIFO, or repeat the number of a frame that the
-reset cut. In the base and ECO revisions it can also skip a number that the reset took from
-a frame whose FS had not yet been written into the FIFO; ``csb_port-1200`` gives that number
-back (Camera Speed-Bridge Port Specification, section 5.6).
+wrapping from 0xFFFF to 1. After a link reset the next FS of a channel skips a number when
+the reset emptied that number's FS from the link FIFO before the link read it. In the base and
+ECO revisions it also skips a number that the reset took from a frame whose FS had not yet
+been written into the FIFO, and ``csb_port-1200`` gives that number back (Camera Speed-Bridge
+Port Specification, section 5.6).
 
 4.3 Configuration response
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
