@@ -20,8 +20,9 @@ macros in the same places, so that any revision drops into the same place on the
 Cameras connect on the west edge, the memory subsystem on the east edge and the emulator link
 on the north edge. Test ports are on the south edge. The camera inputs have a 330 ps budget,
 so the PHY adapters must abut the west edge. Every figure of the base and ECO revisions in
-these notes comes from the release run r13 at commit afae584, and every figure of
-``csb_port-1200`` from its sign-off run r17, unless another run is named.
+these notes comes from the release run r13 at commit afae584, which the release 1.1 run r18
+repeated exactly, and every figure of ``csb_port-1200`` from run r18 at commit 5b17606,
+unless another run is named.
 
 ---------
 2. Clocks
@@ -185,7 +186,7 @@ The block's supply pins are its vertical M7 straps (VDD and VSS at 10.8 um pitch
 in the block is routed above M7. The chip's grid connects to them from above. For analysis the
 banks take 2.0 mW each and the four smaller macros 0.8 mW each, 35.2 mW per copy. In the
 workload run the sign-off command read 121.6 mW at TT for either released revision, of which
-96.5 mW come from the SRAMs, and 132.6 mW for ``csb_port-1200`` at 1,200 MHz, of which
+96.5 mW come from the SRAMs, and 132.5 mW for ``csb_port-1200`` at 1,200 MHz, of which
 103.7 mW come from the SRAMs. The SRAMs' power tables are typical only, so the figures are
 estimates.
 
@@ -273,8 +274,9 @@ The views have the following limits.
 
 Release 1.1 adds ``csb_port-1200`` for the 9,600 MT/s frame memory, at a core clock of
 1,200 MHz, with the ECO revision's sides and 515 ps memory-port budget. Its clean ``make
-signoff`` beside the two released revisions is run r18, and its own whole sign-off run r17
-gave SIGNOFF PASS. It delivers the views of section 10 from its own routed database
+signoff`` beside the two released revisions, in one clean clone, is run r18, and its own whole sign-off run r17
+gave SIGNOFF PASS, as did run r18 for all three revisions. It delivers the views of section 10
+from its own routed database
 (``make views-1200``), which ``make views-1200-load`` reads as the chip would. The revisions
 of the release are given in the following table.
 
@@ -296,8 +298,8 @@ weaknesses, beside those of release 1.0 that it shares, are the following.
   The sign-off command's clock checks, which judge the clock-pin slew at TT, passed.
 - The units' cells are not held to the plan's regions. The capture units spread over the
   west band and into the east band, because holding them cost up to 502 ps at 0.833 ns.
-- The WREADY fan-out has the least setup slack, +9.1 ps at SS, so the memory subsystem must
-  meet the 515 ps budget on WREADY exactly.
+- The memory-port paths keep +21.8 to +69.2 ps at 515 ps, the least on the ARREADY fan-out,
+  and the block's least setup slack is +12.2 ps at SS, on a capture unit's clock-gate enable.
 - The camera inputs have 1.1 ps of hold at FF through the fast model, the least of any
   interface at the block's pins.
 

@@ -32,6 +32,8 @@ r14  5206fde  what-if at 0.833 ns      -61.4     --      --     --        --   -
 r15  41dafb4  1200, detailed placement +40.8     0       --     --        --   11,431 um2
 r16  41dafb4  1200, partial sign-off   +6.9      0       +9.5   0         0    --
 r17  f17aaf6  1200, whole sign-off     +9.1      0       +9.8   0         0    13,057 um2
+r18  5b17606  clean run, base, PASS    +14.6     0       +7.4   0         0    13,175 um2
+r18  5b17606  clean run, 1200, PASS    +12.2     0       +10.6  0         0    13,090 um2
 ===  =======  =======================  ========  ======  =====  ========  ===  ==========
 
 Hold is the worst over both modes; in r04 and r05 it is in shift mode, and
@@ -47,4 +49,5 @@ both revisions from one fresh clone. Run r14 times the release's routed ECO layo
 1,200 MHz revision's 0.833 ns and 515 ps without laying it out again. Runs r15 to r17 are the
 ``csb_port-1200`` revision: r15 at detailed placement on the estimate with ideal clocks, r16
 the sign-off command's slack and electrical checks on its first routed layout, r17 the whole
-run on the patched layout.
+run on the patched layout. Run r18 is the clean run of release 1.1, all three revisions from
+one fresh clone.
