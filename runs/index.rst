@@ -33,6 +33,7 @@ r15  41dafb4  1200, detailed placement +40.8     0       --     --        --   1
 r16  41dafb4  1200, partial sign-off   +6.9      0       +9.5   0         0    --
 r17  f17aaf6  1200, whole sign-off     +9.1      0       +9.8   0         0    13,057 um2
 r18  5b17606  clean run, base, PASS    +14.6     0       +7.4   0         0    13,175 um2
+r18  5b17606  clean run, ECO, PASS     +12.3     0       +11.9  0         0    13,224 um2
 r18  5b17606  clean run, 1200, PASS    +12.2     0       +10.6  0         0    13,090 um2
 ===  =======  =======================  ========  ======  =====  ========  ===  ==========
 

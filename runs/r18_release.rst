@@ -30,12 +30,13 @@ last layout of run r16.
 The sign-off command's verdicts were the following:
 
     SIGNOFF PASS csb_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    csb_port-eco: the run was still going when this record was written
+    SIGNOFF PASS csb_port-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS csb_port-1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The 1,200 MHz revision passed the record check against run r17's figures (17 of 17 items),
-its testbench on the patched RTL and both netlists, coverage (99.2% of lines, 97.8% of
-branches) and mutants (86.7% and 90.0%).
+The ECO revision passed its frozen check with 1.71% of the base's cells changed, against the
+3% goal, and its record check (18 of 18 items). The 1,200 MHz revision passed the record
+check against run r17's figures (17 of 17 items), its testbench on the patched RTL and both
+netlists, coverage (99.2% of lines, 97.8% of branches) and mutants (86.7% and 90.0%).
 
 3. Timing
 =========
@@ -47,9 +48,9 @@ revision's figures are those of run r13, to the last digit.
 ==============  =======  =======  =======  =======  =======  =======  =======  =======  =======
 Check           Base SS  Base TT  Base FF  ECO SS   ECO TT   ECO FF   1200 SS  1200 TT  1200 FF
 ==============  =======  =======  =======  =======  =======  =======  =======  =======  =======
-func setup      +14.6    +131.2   +192.0   running                    +12.2    +97.2    +139.7
-func hold       +32.6    +19.1    +7.4     running                    +31.6    +19.5    +10.6
-shift setup     +659.0   +758.0   +809.7   running                    +504.2   +620.5   +681.3
+func setup      +14.6    +131.2   +192.0   +12.3    +130.3   +180.0   +12.2    +97.2    +139.7
+func hold       +32.6    +19.1    +7.4     +27.2    +19.1    +11.9    +31.6    +19.5    +10.6
+shift setup     +659.0   +758.0   +809.7   +659.0   +758.0   +809.7   +504.2   +620.5   +681.3
 ==============  =======  =======  =======  =======  =======  =======  =======  =======  =======
 
 In the 1,200 MHz revision the worst setup path at SS ends at a capture unit's clock-gate
