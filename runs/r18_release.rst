@@ -15,9 +15,10 @@ signoff`` from 14:03. Its flow stages built all three layouts by 14:14, and the 
 command then ran on the base and on the ECO revision, each followed by the project's own
 checks. The make takes the revisions one after another, and its third turn would have taken
 some 70 minutes more, so the 1,200 MHz revision's sign-off and its own checks ran beside it
-from 15:04, in the same clone and build folder at the same commit (``signoff run signoff/csb_port_1200.toml --out
-build/signoff/csb_port-1200-r18`` and ``make grade-checks``). The make was stopped after the
-ECO revision's checks, before it began its own run of the third revision.
+from 15:04, in the same clone and build folder at the same commit (``signoff run
+signoff/csb_port_1200.toml --out build/signoff/csb_port-1200-r18`` and ``make grade-
+checks``). The make was stopped at 17:20, after the ECO revision's checks, when it had begun
+its own run of the third revision.
 
 Every stage output of the base and the ECO revision was the same, byte for byte, as that of
 the release build of run r13 (``scripts/compare_builds.py``, all 18 stage outputs, the GDS
@@ -69,10 +70,10 @@ clock-tree slew check failed, on all three layouts, with the misses listed in si
 ==========================  ==================  ==================  ==================
 Check                       Base                ECO                 csb_port-1200
 ==========================  ==================  ==================  ==================
-Scan shift, 16 chains       0 wrong bits        running             0 wrong bits
-Four-state, RTL and netlist pass                running             pass
-SLVT share                  0% of 82,149        running             0% of 80,839
-Clock-tree slew, 50 ps      fail, 71.89 ps      running             fail, 53.49 ps
+Scan shift, 16 chains       0 wrong bits        0 wrong bits        0 wrong bits
+Four-state, RTL and netlist pass                pass                pass
+SLVT share                  0% of 82,149        0% of 82,682        0% of 80,839
+Clock-tree slew, 50 ps      fail, 71.89 ps      fail, 71.91 ps      fail, 53.49 ps
 Memory-port paths, 515 ps   not run             not run             pass, +25.4 ps
 ==========================  ==================  ==================  ==================
 
