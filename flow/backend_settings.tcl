@@ -93,13 +93,19 @@ proc buffer_input_ports {} {
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# Clock gates whose registers spread over more than the split span get a
+# copy for each cluster of at most the cluster span, in um
+set gate_split_span      100.0
+set gate_cluster_span    60.0
+set gate_output_pin      GCLK
+set gate_input_pins      {CLK ENA SE}
+
 set cts_wire_layer       M5
 set cts_root_buffer      BUFx12_ASAP7_75t_L
 set cts_buffers          {BUFx12_ASAP7_75t_L}
 set cts_max_slew         50.0
 set cts_cap_derate       0.75
 set macro_clock_pins     {clk wclk rclk}
-set macro_clock_buffer   BUFx12_ASAP7_75t_L
 set link_delay_buffer    BUFx4_ASAP7_75t_L
 set link_delay_step      25.0
 set link_delay_limit     16
@@ -109,9 +115,9 @@ set link_delay_limit     16
 set clock_buffer_ladder  {}
 set clock_slew_aim       45.0
 
-# The macro clock buffers and the gated branches load some nets of the tree
-# past the builder's own aim. A buffer whose loads see more than the aim at
-# the slow corner takes the next size of the ladder, one size a round.
+# Long routed wires can load some nets of the tree past the builder's own
+# aim. A buffer whose loads see more than the aim at the slow corner takes
+# the next size of the ladder, one size a round.
 proc pin_slew {pin scene} {
   set worst 0.0
   foreach vertex [$pin vertices] {

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# cts.tcl : clock trees, macro clocks and repair at both corners
+# cts.tcl : clock gates, clock trees and repair at both corners
 # ----------------------------------------------------------------------------
 
 set flow_dir [file dirname [file normalize [info script]]]
@@ -57,23 +57,116 @@ detailed_placement -max_displacement $cts_displacement
 buffer_input_ports
 
 # ----------------------------------------------------------------------------
-# Macro clock pins off the tree
+# Clock gates split by register cluster
 # ----------------------------------------------------------------------------
 
-# The tree builder would balance the SRAMs on a macro tree of their own,
-# clocked well before the registers. Their clock pins are taken off and hung
-# beside the nearest register leaf of the same clock once the tree stands.
-set macro_clocks {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach pin $macro_clock_pins {
-    set term [$inst findITerm $pin]
-    if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
-    lappend macro_clocks [list $term [[$term getNet] getName]]
-    $term disconnect
+# Some gates enable registers spread along the strip, such as a capture
+# unit's queue entries over 200 um. The tree below such a gate would cross
+# that span in hops of 80 um and more, whose edges are too slow for the
+# clock-path limit. Each gate is copied so that every cluster of its
+# registers, no longer than the cluster span, has a gate of its own beside
+# it; the copies share the enable and test enable, so the function stays.
+proc gate_clusters {terms axis span} {
+  set sorted {}
+  foreach term $terms {
+    lassign [$term getAvgXY] found x y
+    lappend sorted [list [expr {$axis eq "x" ? $x : $y}] $term]
   }
+  set clusters {}
+  set cluster {}
+  set start ""
+  foreach entry [lsort -integer -index 0 $sorted] {
+    lassign $entry position term
+    if {$start ne "" && $position - $start > $span} {
+      lappend clusters $cluster
+      set cluster {}
+      set start ""
+    }
+    if {$start eq ""} {
+      set start $position
+    }
+    lappend cluster $term
+  }
+  lappend clusters $cluster
+  return $clusters
 }
-puts "cts: [llength $macro_clocks] macro clock pins taken off"
+
+proc terms_centre {terms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach term $terms {
+    lassign [$term getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {int($sum_x / [llength $terms])}] [expr {int($sum_y / [llength $terms])}]]
+}
+
+set split_gates 0
+set gate_copies 0
+foreach gate [$block getInsts] {
+  if {![regexp $clock_gate_pattern [[$gate getMaster] getName]]} continue
+  set gated [[$gate findITerm $gate_output_pin] getNet]
+  if {$gated eq "NULL"} continue
+  set sinks {}
+  set xs {}
+  set ys {}
+  foreach term [$gated getITerms] {
+    if {[$term isOutputSignal]} continue
+    lappend sinks $term
+    lassign [$term getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $sinks] < 2} continue
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= $gate_split_span * $dbu} continue
+
+  set axis [expr {$width > $height ? "x" : "y"}]
+  set clusters [gate_clusters $sinks $axis [expr {int($gate_cluster_span * $dbu)}]]
+  lassign [$gate getLocation] gate_x gate_y
+  set nearest 0
+  set nearest_distance 1e30
+  for {set index 0} {$index < [llength $clusters]} {incr index} {
+    lassign [terms_centre [lindex $clusters $index]] x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $index
+      set nearest_distance $distance
+    }
+  }
+
+  # The gate itself keeps its nearest cluster and moves to its middle.
+  set copy 0
+  for {set index 0} {$index < [llength $clusters]} {incr index} {
+    set cluster [lindex $clusters $index]
+    lassign [terms_centre $cluster] x y
+    if {$index == $nearest} {
+      $gate setLocation $x $y
+      continue
+    }
+    incr copy
+    set name "[$gate getName]_part$copy"
+    set twin [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin $gate_input_pins {
+      [$twin findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gated getName]_part$copy"]
+    $net setSigType [$gated getSigType]
+    [$twin findITerm $gate_output_pin] connect $net
+    foreach term $cluster {
+      $term disconnect
+      $term connect $net
+    }
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    incr gate_copies
+  }
+  incr split_gates
+}
+puts "cts: $split_gates clock gates over $gate_split_span um split, $gate_copies copies added"
+detailed_placement -max_displacement $cts_displacement
 
 # ----------------------------------------------------------------------------
 # Trees
@@ -83,6 +176,10 @@ puts "cts: [llength $macro_clocks] macro clock pins taken off"
 # for clock wires is some 2.7 times that and makes the tree too deep.
 set_wire_rc -clock -layer $cts_wire_layer
 
+# The SRAM clock pins stay on their nets, so the tree takes them as sinks
+# beside the registers. Their models give no insertion delay, so they are
+# balanced with the registers on branches that the tree sizes for them.
+#
 # Clock-pin slew is held well under the typical corner's limit at the slow
 # corner, and the leaves keep a quarter of their load in hand, so that later
 # flip-flops can join them.
@@ -91,81 +188,6 @@ clock_tree_synthesis \
   -root_buf                   $cts_root_buffer \
   -buf_list                   $cts_buffers \
   -sink_buffer_max_cap_derate $cts_cap_derate
-
-# ----------------------------------------------------------------------------
-# Macro clock pins on the register leaves
-# ----------------------------------------------------------------------------
-
-proc net_driver {net} {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      return $term
-    }
-  }
-  return ""
-}
-
-# Nets of the tree below a root net that reach register clock pins directly,
-# through buffers and inverters only, so no leaf behind a clock gate is taken
-proc register_leaves {root} {
-  global buffer_pattern inverter_pattern register_pattern
-  set leaves {}
-  set pending [list $root]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set is_leaf 0
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} continue
-      set master [[[$term getInst] getMaster] getName]
-      if {[regexp $buffer_pattern $master] || [regexp $inverter_pattern $master]} {
-        set out [[$term getInst] findITerm Y]
-        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
-          lappend pending [$out getNet]
-        }
-      } elseif {[regexp $register_pattern $master]} {
-        set is_leaf 1
-      }
-    }
-    if {$is_leaf && [net_driver $net] ne ""} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
-set leaves_of [dict create]
-foreach entry $macro_clocks {
-  lassign $entry term root_name
-  if {![dict exists $leaves_of $root_name]} {
-    dict set leaves_of $root_name [register_leaves [$block findNet $root_name]]
-  }
-  lassign [$term getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 1e30
-  foreach net [dict get $leaves_of $root_name] {
-    lassign [[net_driver $net] getAvgXY] found x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "cts: no register leaf of $root_name for [[$term getInst] getName]"
-  }
-
-  # A leaf buffer of its own, fed from the net above the nearest register
-  # leaf, so the macro arrives with the registers and loads no leaf.
-  set parent [[[net_driver $best] getInst] findITerm A]
-  $term connect [$parent getNet]
-  set macro_pin [get_pins "[get_full_name [get_cells [[$term getInst] getName]]]/[[$term getMTerm] getName]"]
-  insert_buffer -load_pins $macro_pin -buffer_cell $macro_clock_buffer \
-    -buffer_name macro_clock -net_name macro_clock_net \
-    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
-  puts [format "cts: %-44s %-5s below %-28s %6.1f um" [[$term getInst] getName] \
-    [[$term getMTerm] getName] [[$parent getNet] getName] [expr {double($best_distance) / $dbu}]]
-}
 
 # ----------------------------------------------------------------------------
 # Constraints on the built tree
