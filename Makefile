@@ -58,26 +58,46 @@ early-eco: $(FLOW_DIR)/3_detail.odb
 FINAL_CHECKS_DIR := build/checks/final
 ECO_CHECKS_DIR   := build/checks/eco
 
-signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(ECO_DIR)/final.def $(ECO_DIR)/final.gds grade-final
+# Two lanes run side by side, each on cores of its own with a fixed job
+# count: the base and then the ECO revision, and beside them the 1,200 MHz
+# revision. The netlists that both lanes read are built first.
+SIGNOFF_JOBS ?= 7
+BASE_CPUS    ?= 0-6
+GRADE_CPUS   ?= 7-14
+LANE_CPUS    ?=
+LANE_PIN      = $(if $(LANE_CPUS),taskset -c $(LANE_CPUS))
+SIGNOFF_RUN   = $(LANE_PIN) $(SIGNOFF) run -j $(SIGNOFF_JOBS)
+LANE_MAKE     = $(LANE_PIN) $(MAKE) --no-print-directory LANE_CPUS=$(LANE_CPUS) \
+                $(if $(LANE_CPUS),BACKEND_CPUS=$(LANE_CPUS))
+
+.PHONY: signoff-lanes signoff-lane-base signoff-lane-1200
+
+signoff: grade-rtl
+	$(MAKE) --no-print-directory -j2 -k signoff-lanes
+
+signoff-lanes: signoff-lane-base signoff-lane-1200
+
+signoff-lane-base:
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) --out $(OUT)/csb_port || status=1; \
-	$(MAKE) --no-print-directory final-checks || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) --out $(OUT)/csb_port-eco || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(SIGNOFF) run $(GRADE_CONFIG) --out $(OUT)/csb_port-1200 || status=1; \
-	$(MAKE) --no-print-directory grade-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-base LANE_CPUS=$(BASE_CPUS) || status=1; \
+	$(MAKE) --no-print-directory signoff-eco LANE_CPUS=$(BASE_CPUS) || status=1; \
 	exit $$status
 
-signoff-base: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+signoff-lane-1200:
+	$(MAKE) --no-print-directory signoff-1200 LANE_CPUS=$(GRADE_CPUS)
+
+signoff-base:
+	@$(LANE_MAKE) $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) --out $(OUT)/csb_port || status=1; \
-	$(MAKE) --no-print-directory final-checks || status=1; \
+	$(SIGNOFF_RUN) $(CONFIG) --out $(OUT)/csb_port || status=1; \
+	$(LANE_MAKE) final-checks || status=1; \
 	exit $$status
 
-signoff-eco: $(ECO_DIR)/final.def $(ECO_DIR)/final.gds
+signoff-eco:
+	@$(LANE_MAKE) $(ECO_DIR)/final.def $(ECO_DIR)/final.gds
 	@status=0; \
-	$(SIGNOFF) run $(ECO_CONFIG) --out $(OUT)/csb_port-eco || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(SIGNOFF_RUN) $(ECO_CONFIG) --out $(OUT)/csb_port-eco || status=1; \
+	$(LANE_MAKE) eco-checks || status=1; \
 	exit $$status
 
 final-checks: $(FLOW_DIR)/final.def

@@ -40,12 +40,14 @@ DETAIL_INPUTS    = flow/settings.tcl $(REVISION_FILES) flow/detail_place.tcl $(F
 
 # A stamp holds the hashes of a stage's inputs, with the tool and settings
 # given on the command line, and is rewritten only when they change, so a
-# stage reruns on new content and never on a new date.
+# stage reruns on new content and never on a new date. Each make writes its
+# own temporary file, since the revisions' makes run side by side.
 define update_stamp
 	@mkdir -p $(dir $@)
-	@sha256sum $(1) > $@.new
-	@echo "tool $(PNR) threads $(FLOW_THREADS) budget $(AXI_DELAY_PS) period $(FLOW_PERIOD_PS) platform $(PLATFORM_DIR)" >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $@ changed"; fi
+	@new=$@.$$$$.new; \
+	sha256sum $(1) > $$new; \
+	echo "tool $(PNR) threads $(FLOW_THREADS) budget $(AXI_DELAY_PS) period $(FLOW_PERIOD_PS) platform $(PLATFORM_DIR)" >> $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stamp $@ changed"; fi
 endef
 
 $(FLOW_DIR)/1_floorplan.stamp: $(FLOW_NETLIST) FORCE

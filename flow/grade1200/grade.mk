@@ -30,8 +30,9 @@ GRADE_MAKE        = $(MAKE) --no-print-directory FLOW_DIR=$(GRADE_DIR) FLOW_REVI
 
 $(GRADE_RTL_DIR)/rtl.stamp: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(RELEASED_RTL) $(GRADE_PATCHES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $@ changed"; fi
+	@new=$@.$$$$.new; \
+	sha256sum $(RELEASED_RTL) $(GRADE_PATCHES) > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stamp $@ changed"; fi
 
 $(GRADE_RTL_FILES) &: $(GRADE_RTL_DIR)/rtl.stamp
 	rm -rf $(GRADE_RTL_DIR)/rtl
@@ -88,10 +89,11 @@ grade-early: grade-detail
 
 # The command's checks, then the project's own on the same layout, and the
 # worst path of each memory-port class at the revision's budget
-signoff-1200: grade-final
+signoff-1200: grade-rtl
+	@$(LANE_MAKE) grade-final
 	@status=0; \
-	$(SIGNOFF) run $(GRADE_CONFIG) --out $(OUT)/csb_port-1200 || status=1; \
-	$(MAKE) --no-print-directory grade-checks || status=1; \
+	$(SIGNOFF_RUN) $(GRADE_CONFIG) --out $(OUT)/csb_port-1200 || status=1; \
+	$(LANE_MAKE) grade-checks || status=1; \
 	exit $$status
 
 grade-checks: grade-final
