@@ -34,9 +34,10 @@ SYNTH_INPUTS  = tools/synth.tcl $(CONSTRAINTS) $(RTL_FILES) $(SYNTH_LIKE)
 
 $(SYNTH_DIR)/csb_port.stamp: FORCE
 	@mkdir -p $(SYNTH_DIR)
-	@sha256sum $(SYNTH_INPUTS) > $@.new
-	@echo "tool $(SYNTH_TOOL) threads $(TOOL_THREADS) period $(SYNTH_PERIOD_PS)" >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $@ changed"; fi
+	@new=$@.$$$$.new; \
+	sha256sum $(SYNTH_INPUTS) > $$new; \
+	echo "tool $(SYNTH_TOOL) threads $(TOOL_THREADS) period $(SYNTH_PERIOD_PS)" >> $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stamp $@ changed"; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/csb_port.stamp
 	mkdir -p $(SYNTH_DIR)
@@ -84,6 +85,25 @@ eqcheck-placed: $(PLACED_NETLIST)
 .PHONY: equivalence equivalence-placed
 equivalence: eqcheck
 equivalence-placed: eqcheck-placed
+
+# Routed netlist of a revision, whose clock-tree stage adds copies of the
+# clock gates
+ROUTED_DB      ?= $(FLOW_DIR)/6_final.odb
+ROUTED_NAME     = $(notdir $(FLOW_DIR))
+ROUTED_DIR      = build/eqcheck/routed_$(ROUTED_NAME)
+ROUTED_NETLIST  = build/eqcheck/csb_port.routed_$(ROUTED_NAME).v
+
+$(ROUTED_NETLIST): $(ROUTED_DB) tools/eqcheck/write_netlist.tcl
+	mkdir -p $(dir $@)
+	EQUIV_DB=$(ROUTED_DB) EQUIV_NETLIST=$@ $(LAYOUT_TOOL) -no_splash -exit \
+	  tools/eqcheck/write_netlist.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+
+.PHONY: eqcheck-routed equivalence-routed
+eqcheck-routed: $(ROUTED_NETLIST)
+	EQCHECK_THREADS=$(TOOL_THREADS) tools/eqcheck/run.sh $(ROUTED_NETLIST) $(ROUTED_DIR) \
+	  $(EQUIV_STAGES) $(RTL_FILES)
+equivalence-routed: eqcheck-routed
 
 # Netlist of the ECO revision, written from its routed database
 ECO_EQUIV_DB      ?= build/eco/6_final.odb
