@@ -184,10 +184,15 @@ set_wire_rc -clock -layer $cts_wire_layer
 # corner, and the leaves keep a quarter of their load in hand, so that later
 # flip-flops can join them.
 set_max_transition -clock_path $cts_max_slew [all_clocks]
+set tree_bounds {}
+if {$cts_max_skew ne ""} {
+  lappend tree_bounds -max_skew $cts_max_skew
+}
 clock_tree_synthesis \
   -root_buf                   $cts_root_buffer \
   -buf_list                   $cts_buffers \
-  -sink_buffer_max_cap_derate $cts_cap_derate
+  -sink_buffer_max_cap_derate $cts_cap_derate \
+  {*}$tree_bounds
 
 # ----------------------------------------------------------------------------
 # Constraints on the built tree
