@@ -105,7 +105,6 @@ attempts.
 5. Not read
 ===========
 
-The pins' load capacitance was not read, because the script's parse of the net report found
-no figure in this timer's output, so the table gives loads by count and wire length. The
+The nets' load capacitance was not read, so the tables give loads by count and wire length. The
 clock-gate enable and test-enable pins, which the clock-path limit does not cover, were not
 read.

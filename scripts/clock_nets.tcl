@@ -82,9 +82,6 @@ foreach pin [get_pins -hierarchical *] {
     }
   }
   $iterator finish
-  with_output_to_variable text {report_net -digits 2 [get_full_name $net]}
-  set pin_cap  [expr {[regexp {Pin capacitance: ([0-9.]+)} $text all value] ? $value : "?"}]
-  set wire_cap [expr {[regexp {Wire capacitance: ([0-9.]+)} $text all value] ? $value : "?"}]
   set load_inst [$block findInst [get_full_name [$pin instance]]]
   set driver_inst [$block findInst [get_full_name [$driver instance]]]
   lassign [$load_inst getLocation] load_x load_y
@@ -92,18 +89,17 @@ foreach pin [get_pins -hierarchical *] {
   set distance [um [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]]
   lappend rows [list $slew [get_full_name $pin] [get_property [$pin instance] ref_name] \
                   [get_full_name $net] [get_full_name $driver] \
-                  [get_property [$driver instance] ref_name] $loads $pin_cap $wire_cap \
+                  [get_property [$driver instance] ref_name] $loads \
                   $distance [um $load_x] [um $load_y]]
 }
 
-set header {slew pin cell net driver driver_cell loads pin_cap_ff wire_cap_ff distance_um x_um y_um}
+set header {slew pin cell net driver driver_cell loads distance_um x_um y_um}
 set channel [open $table_file w]
 puts $channel [join $header ,]
 foreach row [lsort -real -decreasing -index 0 $rows] {
   puts $channel [join $row ,]
-  puts [format "clock nets: %6.2f %-40s %-22s loads %3d pin %6s wire %6s fF, %6s um from driver" \
-          [lindex $row 0] [lindex $row 1] [lindex $row 5] [lindex $row 6] [lindex $row 7] \
-          [lindex $row 8] [lindex $row 9]]
+  puts [format "clock nets: %6.2f %-40s %-22s loads %3d, %6s um from driver" \
+          [lindex $row 0] [lindex $row 1] [lindex $row 5] [lindex $row 6] [lindex $row 7]]
 }
 close $channel
 puts "clock nets: [llength $rows] clock pins over $threshold ps at the slow corner, table in $table_file"
