@@ -63,9 +63,10 @@ buffer_input_ports
 # Some gates enable registers spread along the strip, such as a capture
 # unit's queue entries over 200 um. The tree below such a gate would cross
 # that span in hops of 80 um and more, whose edges are too slow for the
-# clock-path limit. Each gate is copied so that every cluster of its
-# registers, no longer than the cluster span, has a gate of its own beside
-# it; the copies share the enable and test enable, so the function stays.
+# clock-path limit. The registers are cut along the longer side of their box
+# into clusters no longer than the cluster span, and each cluster gets a copy
+# of the gate at its middle. The copies share the clock, enable and test
+# enable, so the function stays.
 proc gate_clusters {terms axis span} {
   set sorted {}
   foreach term $terms {
@@ -177,8 +178,8 @@ detailed_placement -max_displacement $cts_displacement
 set_wire_rc -clock -layer $cts_wire_layer
 
 # The SRAM clock pins stay on their nets, so the tree takes them as sinks
-# beside the registers. Their models give no insertion delay, so they are
-# balanced with the registers on branches that the tree sizes for them.
+# on branches that it sizes for their load. It clocks them some 160 to 190
+# ps before the registers, which the read stage's timing allows for.
 #
 # Clock-pin slew is held well under the typical corner's limit at the slow
 # corner, and the leaves keep a quarter of their load in hand, so that later
