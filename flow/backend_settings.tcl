@@ -105,14 +105,8 @@ set cts_root_buffer      BUFx12_ASAP7_75t_L
 set cts_buffers          {BUFx12_ASAP7_75t_L}
 set cts_max_slew         50.0
 set cts_cap_derate       0.75
-# The tree is held to 40 ps of skew. Unbounded, the builder spread the
-# registers over 76 to 78 ps and clocked the SRAMs and register files up to
-# 190 ps early, so the timing views' internal latency spanned 88 ps in the
-# base and 125 ps on the link clock, and port budgets moved onto the
-# block's clock pin failed through them at the chip (run r22). At 1,200 MHz
-# it also left the read-address and write port registers some 60 ps ahead
-# of the mean arrival that their budget counts from.
-set cts_max_skew         40.0
+# Bound on the tree's skew in ps, or empty for the builder's own
+set cts_max_skew         {}
 set macro_clock_pins     {clk wclk rclk}
 set link_delay_buffer    BUFx4_ASAP7_75t_L
 set link_delay_step      25.0

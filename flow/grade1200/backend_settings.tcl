@@ -21,3 +21,9 @@ set routed_setup_margin  20.0
 # and BUFx24, because the 50 ps clock-path limit holds on the routed wires.
 set clock_buffer_ladder  {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_slew_aim       45.0
+
+# The tree is held to 40 ps of skew. Unbounded, the builder spread the
+# registers over 78 ps and clocked the read-address and write port
+# registers some 60 ps before the mean arrival that their budget counts
+# from, which cost those paths 12 ps at 0.833 ns.
+set cts_max_skew         40.0
