@@ -178,8 +178,7 @@ detailed_placement -max_displacement $cts_displacement
 set_wire_rc -clock -layer $cts_wire_layer
 
 # The SRAM clock pins stay on their nets, so the tree takes them as sinks
-# on branches that it sizes for their load. It clocks them some 160 to 190
-# ps before the registers, which the read stage's timing allows for.
+# on branches that it sizes for their load.
 #
 # Clock-pin slew is held well under the typical corner's limit at the slow
 # corner, and the leaves keep a quarter of their load in hand, so that later
