@@ -17,7 +17,9 @@ Rows G1 to G5 come from the review of the 1,200 MHz speed grade, which worked th
 budgets through the plan and the release run's figures. Rows P1 to P5 come from two reviews
 of the RTL patch of that revision (rtl_1200/), each given the specification and the change
 alone: the first review showed P1 and P2 in the patch's first form, and the second, on the
-patch as it stands, found P3 and the behaviour that P4 and P5 record.
+patch as it stands, found P3 and the behaviour that P4 and P5 record. Rows T1 to T5 come from
+a review of the clock-tree rebuild of release 1.2 (section 7.6 of the specification), given
+the requirements, the plan and the change alone.
 
 +---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
 | Finding | Failing case                               | Severity | Fix or reason for none                     | Covering test or run           | Status |
@@ -194,4 +196,41 @@ patch as it stands, found P3 and the behaviour that P4 and P5 record.
 |         | and the FIFO write leaves a gap at any     |          | Integration Notes state the behaviour of   |                                |        |
 |         | clock period. The testbench meets that     |          | the released revisions.                    |                                |        |
 |         | window only at 0.833 ns.                   |          |                                            |                                |        |
++---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
+| T1      | A clean build of the base and the ECO      | high     | None in the flow, since this job lays the  | sign-off of all three          | open   |
+|         | revision no longer gives the release 1.1   |          | base out again from the tree on and the    | revisions, run r21; views of   |        |
+|         | layout: the clock-tree stage is shared, so |          | ECO runs on the new base. The release      | release 1.2                    |        |
+|         | from the tree on the base changes (82      |          | notes of 1.2 give the new latency and      |                                |        |
+|         | gates split into 168 copies, no SRAM hook- |          | views, and the chip must balance the       |                                |        |
+|         | up buffers), and its mean clock latency at |          | memory port against the release 1.2 views. |                                |        |
+|         | SS falls from 369.4 to 324.0 ps. A chip    |          |                                            |                                |        |
+|         | balanced to the release 1.1 views would    |          |                                            |                                |        |
+|         | lose that much on the memory-port inputs.  |          |                                            |                                |        |
++---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
+| T2      | The split cuts clusters along the longer   | low      | Not changed in this release, whose layouts | clock-tree slew check, runs    | open   |
+|         | side of a gate's register box only. The    |          | pass the slew check with 42 to 45 ps at    | r21                            |        |
+|         | lane gates of u_cap3 (boxes of about 92 x  |          | SS. The specification states the rule as   |                                |        |
+|         | 105 um) keep clusters some 92 um wide, and |          | built.                                     |                                |        |
+|         | csb_port-1200 has six of 88 to 90 um, so a |          |                                            |                                |        |
+|         | hop of 80 um or more can remain on the     |          |                                            |                                |        |
+|         | other axis.                                |          |                                            |                                |        |
++---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
+| T3      | The middle of a cluster can fall inside an | low      | Not changed; legalization always finds a   | clock-tree slew check, runs    | open   |
+|         | SRAM or its halo (19 of 250 copies in the  |          | place today. A copy's place is not clamped | r21                            |        |
+|         | base, 32 of 236 at 1,200 MHz), and         |          | to the rows beside a macro.                |                                |        |
+|         | legalization then moves the copy up to     |          |                                            |                                |        |
+|         | 21.2 um from its cluster.                  |          |                                            |                                |        |
++---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
+| T4      | With the SRAM clock pins as tree sinks and | low      | Paths through the macros are marked as     | macro clock arrival, runs r20  | open   |
+|         | no skew bound, the link FIFO's read clocks |          | estimates. A 40 ps skew bound brings every | and r22; views load            |        |
+|         | arrive 97 ps before the link registers'    |          | macro clock within 45 ps of its tree's     |                                |        |
+|         | mean in the base, so hold out of the       |          | mean, but costs the base's reset crossing  |                                |        |
+|         | register files rests on their typical-only |          | its margin (run r22), so only              |                                |        |
+|         | clock-to-output, and the views' internal   |          | csb_port-1200 has it.                      |                                |        |
+|         | latency spans 125 ps on clk_link.          |          |                                            |                                |        |
++---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
+| T5      | The first form of run r20's record left    | low      | The record gives them.                     | run r20 record                 | closed |
+|         | out the ECO revision, the scan-shift mode  |          |                                            |                                |        |
+|         | of the slew check and what was still       |          |                                            |                                |        |
+|         | unchecked.                                 |          |                                            |                                |        |
 +---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
