@@ -4,38 +4,44 @@
    ----------------------------------------------------------------------------
 
 ==========
-Runs
+Runs 
 ==========
 
 Each run that decided something has a record beside this table. Slack is at
 the slow corner, from the stage's own timing report, in ps. A dash marks a
 figure that the stage does not give.
 
-===  =======  =======================  ========  ======  =====  ========  ===  ==========
-Run  Commit   Stage reached            WNS       TNS     Hold   Overflow  DRC  Cell area
-===  =======  =======================  ========  ======  =====  ========  ===  ==========
-r01  --       synthesis                +12 est.  0       --     --        --   9,858 um2
-r02  --       detailed placement       +35.2     0       -7.2   2 tracks  --   11,109 um2
-r03  11a8c0f  detailed placement       +43.4     0       --     6 tracks  --   9,785 um2
-r04  11a8c0f  routed, sign-off timing  +25.7     0       -59.0  0         0    9,785 um2
-r05  077a778  whole sign-off, stopped  +39.1     0       -89.5  --        --   9,785 um2
-r06  40dfb78  whole sign-off           -2,485    -4,960  +10.2  0         0    12,920 um2
-r07  053a6d8  whole sign-off           +14.2     0       +7.9   0         0    13,177 um2
-r08  38641be  ECO, whole sign-off      +16.9     0       +11.6  0         0    13,226 um2
-r09  eefb397  whole sign-off, PASS     +14.6     0       +7.4   0         0    13,175 um2
-r10  a1aa8a4  ECO, whole sign-off      +13.0     0       +11.9  0         0    13,224 um2
-r11  8634c54  ECO, partial sign-off    +12.3     0       +11.9  --        --   --
-r12  afae584  ECO, partial sign-off    +12.3     0       +11.9  --        --   --
-r13  afae584  clean run, base, PASS    +14.6     0       +7.4   0         0    13,175 um2
-r13  afae584  clean run, ECO, PASS     +12.3     0       +11.9  0         0    13,224 um2
-r14  5206fde  what-if at 0.833 ns      -61.4     --      --     --        --   --
-r15  41dafb4  1200, detailed placement +40.8     0       --     --        --   11,431 um2
-r16  41dafb4  1200, partial sign-off   +6.9      0       +9.5   0         0    --
-r17  f17aaf6  1200, whole sign-off     +9.1      0       +9.8   0         0    13,057 um2
-r18  5b17606  clean run, base, PASS    +14.6     0       +7.4   0         0    13,175 um2
-r18  5b17606  clean run, ECO, PASS     +12.3     0       +11.9  0         0    13,224 um2
-r18  5b17606  clean run, 1200, PASS    +12.2     0       +10.6  0         0    13,090 um2
-===  =======  =======================  ========  ======  =====  ========  ===  ==========
+===  =======  ========================  ========  ======  =====  ========  ===  ==========
+Run  Commit   Stage reached             WNS       TNS     Hold   Overflow  DRC  Cell area
+===  =======  ========================  ========  ======  =====  ========  ===  ==========
+r01  --       synthesis                 +12 est.  0       --     --        --   9,858 um2
+r02  --       detailed placement        +35.2     0       -7.2   2 tracks  --   11,109 um2
+r03  11a8c0f  detailed placement        +43.4     0       --     6 tracks  --   9,785 um2
+r04  11a8c0f  routed, sign-off timing   +25.7     0       -59.0  0         0    9,785 um2
+r05  077a778  whole sign-off, stopped   +39.1     0       -89.5  --        --   9,785 um2
+r06  40dfb78  whole sign-off            -2,485    -4,960  +10.2  0         0    12,920 um2
+r07  053a6d8  whole sign-off            +14.2     0       +7.9   0         0    13,177 um2
+r08  38641be  ECO, whole sign-off       +16.9     0       +11.6  0         0    13,226 um2
+r09  eefb397  whole sign-off, PASS      +14.6     0       +7.4   0         0    13,175 um2
+r10  a1aa8a4  ECO, whole sign-off       +13.0     0       +11.9  0         0    13,224 um2
+r11  8634c54  ECO, partial sign-off     +12.3     0       +11.9  --        --   --
+r12  afae584  ECO, partial sign-off     +12.3     0       +11.9  --        --   --
+r13  afae584  clean run, base, PASS     +14.6     0       +7.4   0         0    13,175 um2
+r13  afae584  clean run, ECO, PASS      +12.3     0       +11.9  0         0    13,224 um2
+r14  5206fde  what-if at 0.833 ns       -61.4     --      --     --        --   --
+r15  41dafb4  1200, detailed placement  +40.8     0       --     --        --   11,431 um2
+r16  41dafb4  1200, partial sign-off    +6.9      0       +9.5   0         0    --
+r17  f17aaf6  1200, whole sign-off      +9.1      0       +9.8   0         0    13,057 um2
+r18  5b17606  clean run, base, PASS     +14.6     0       +7.4   0         0    13,175 um2
+r18  5b17606  clean run, ECO, PASS      +12.3     0       +11.9  0         0    13,224 um2
+r18  5b17606  clean run, 1200, PASS     +12.2     0       +10.6  0         0    13,090 um2
+r19  5b17606  release layouts read      --        --      --     --        --   --
+r20  e03d5d4  tree attempts, routed     +33.0     0       +9.9   --        --   --
+r21  3af65ed  whole sign-off, base      +50.2     0       +10.2  0         0    12,731 um2
+r21  3af65ed  whole sign-off, ECO       +26.0     0       +10.2  0         0    12,751 um2
+r21  3af65ed  whole sign-off, 1200      +10.0     0       +8.4   0         0    13,067 um2
+r22  2912558  bounded base, ECO timing  -0.6      --      --     --        --   --
+===  =======  ========================  ========  ======  =====  ========  ===  ==========
 
 Hold is the worst over both modes; in r04 and r05 it is in shift mode, and
 functional hold met at every corner. From r06 on, WNS and hold are the
@@ -51,4 +57,9 @@ both revisions from one fresh clone. Run r14 times the release's routed ECO layo
 ``csb_port-1200`` revision: r15 at detailed placement on the estimate with ideal clocks, r16
 the sign-off command's slack and electrical checks on its first routed layout, r17 the whole
 run on the patched layout. Run r18 is the clean run of release 1.1, all three revisions from
-one fresh clone.
+one fresh clone. Run r19 reads the release 1.1 layouts for the causes of the clock-tree slew misses, r20
+lays out the clock-tree attempts from the released placements (its row gives the base's
+chosen attempt on the flow's extraction), and r21 signs off each revision's release 1.2 layout
+in a whole run of its own, on layouts that commit 3af65ed rebuilds byte for byte. Run r22
+tries the 1,200 MHz revision's skew bound on the base and the ECO revision, whose sign-off
+timing then misses by 0.6 ps in the ECO revision, which its WNS gives (+0.3 ps in the base).

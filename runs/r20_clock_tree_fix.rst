@@ -3,9 +3,9 @@
    r20_clock_tree_fix.rst : clock-tree attempts against the slew limit
    ----------------------------------------------------------------------------
 
-==================================================
+===================================================
 Run r20, clock-tree attempts against the slew limit
-==================================================
+===================================================
 
 1. What was run
 ===============
@@ -32,7 +32,7 @@ Release (hook-up buffers below the register leaves)    371 - 407    379.8  +16.0
 A. Hop limit of 60 um (``-distance_between_buffers``)  451 - 484    455.7  -77.2   +9.8   44.39, 0
 B. SRAM clock pins kept on the tree                    322 - 392    366.7  +2.0    +11.1  59.94, 11
 B with the hop limit                                   386 - 471    435.5  -46.9   +9.7   45.52, 0
-B with the tree builder's own gate copies              322 - 392    366.7  (same tree as B)
+B with the tree builder's own gate copies              322 - 392    366.7  --      --     --
 C. B, and clock gates split by register cluster        286 - 362    330.5  +33.0   +9.9   45.22, 0
 C with a 40 ps skew bound                              383 - 418    389.9  +7.4    +10.5  47.84, 0
 =====================================================  ===========  =====  ======  =====  =============
@@ -43,11 +43,12 @@ from the mean latency against a fixed 938 ps bound, so they failed (-77.2 ps wit
 -46.9 ps without).
 
 Keeping the SRAM clock pins on the tree removes every SRAM and leaf pin from the list: the
-tree builder sizes the SRAMs' branches with their loads. It clocks the SRAMs some 160 to 190
-ps before the registers, as it does with sinks that need no balance against registers, which
-gives the read stage that much more time from the SRAM clock to the group read register and
-costs the write stage the same from the group register to the SRAM pins. The eleven gated
-pins stayed over. The builder's option to copy clock gates made no copy.
+tree builder sizes the SRAMs' branches with their loads. The clock-tree stage's own report,
+on the placement estimate before repair, put the SRAM clocks some 160 to 190 ps before the
+registers, but on the routed base of attempt C, extracted, the banks arrive 11 to 35 ps before
+the core registers' mean (320.8 ps) and the frame tables 28 to 30 ps after it, while the link
+FIFO's read clocks arrive 97 ps before the link registers' mean. The eleven gated pins stayed
+over. The builder's option to copy clock gates made no copy, so its tree was B's, and that run was stopped after the tree.
 
 Splitting a clock gate by register cluster met the limit at every corner with the most
 margin. A gate whose registers spread over more than 100 um gets one copy for each cluster of
@@ -81,3 +82,31 @@ read-return inputs and the ARREADY fan-out (+2.1 to +9.3 ps at SS), and each of 
 hold cells that the fast corner no longer needs: the path from ``m_axi_rdata[10]`` has five
 HB cells for 200 ps at SS and keeps +40.1 ps of hold at FF, and the ARREADY path to
 ``ar_stage_valid`` keeps +38.0 ps of hold behind an HB3 cell of 76 ps.
+
+The sign-off command's slack and electrical checks (``--only slack,electrical,clocks``, stopped
+before the clock checks ended, since the whole run of run r21 followed) read this layout at
++10.0 ps of setup at SS, on the WREADY fan-out, and +8.4 ps of hold at FF, both better than
+the flow's own figures. Removing those hold cells on extracted wires was tried in a scratch
+copy of the routing stage: its first form removed 432 cells without charging a run of cells
+for the ones already taken, and hold repair then put 673 back, so the idea was dropped for this
+release, which closes without it.
+
+4. ECO revision on the new base
+===============================
+
+``make eco`` ran the unchanged ECO script on the routed base of attempt C. It moved the 265
+read-return pins north, removed 411 hold cells behind the port buffers and moved 262 port
+buffers, and changed 1.41% of the base's 76,010 cells (696 added, 166 resized, 207 moved, 466
+removed), against the goal of at most 3%. Its own report gave +29.9 ps of setup at SS, +9.9 ps
+of hold at FF and a worst memory-port slack of +31.0 ps on the inputs and +95.1 ps on the
+outputs at 515 ps. It held 1,963 clock nets and 1,961 clock cells, the split gates and their
+nets among them.
+
+5. Not checked
+==============
+
+The slew check ran in functional mode only for each attempt; both modes, which read the same
+since case analysis changes no driver of the trees, are read on the chosen layouts in run
+r21. The attempts' hold and setup are the flow's figures and were not read by the sign-off
+command, except for the one stated above. Attempt B with a skew bound on the 1,200 MHz
+revision was not read by the slew check, because attempt C with the bound met it first.

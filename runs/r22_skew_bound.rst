@@ -1,0 +1,83 @@
+..
+   ----------------------------------------------------------------------------
+   r22_skew_bound.rst : base and ECO revision with the 40 ps skew bound
+   ----------------------------------------------------------------------------
+
+========================================================
+Run r22, base and ECO revision with the 40 ps skew bound
+========================================================
+
+1. What was run
+===============
+
+The views of run r21's base and ECO revision failed their load (run r21, section 6), because
+the unbounded tree gave the timing models an internal clock latency that spans 88 ps on
+``clk_core`` and 125 ps on ``clk_link``. ``csb_port-1200``, whose tree is held to 40 ps of
+skew, passed. The base of run r20's attempt "C with a 40 ps skew bound" was therefore given
+views first, and their load passed at both corners in functional mode:
+
+    clock clk_core  internal latency 341.2 ps early, 389.9 ps late   (SS)
+    clock clk_link  internal latency 375.4 ps early, 405.2 ps late   (SS)
+    pass  slack         link          worst 75.9 ps through the model
+    views load: passed
+
+The bound then moved from the 1,200 MHz revision's settings into the shared clock-tree
+settings (commit 2912558), so that all three revisions build the same way. The make rebuilt
+the base from the clock tree on and the ECO revision on it, and each was given a whole run of
+the sign-off command, side by side on cores 0 to 6 and 7 to 14. Both runs were stopped once
+their timing reports were read (section 3), and the bound went back to ``csb_port-1200`` alone
+(commit a7ba456).
+
+2. Layouts
+==========
+
+The flow's own figures of the bounded base and its ECO revision are given in the following
+table, beside those of run r21's unbounded base, in ps.
+
+===========================  ================  ================  ================  ================
+Figure                       Base, r21         Base, bounded     ECO, r21          ECO, bounded
+===========================  ================  ================  ================  ================
+Mean core latency at CTS     330.5             389.9             as its base       as its base
+Setup at SS (flow)           +33.0             +7.4              +29.9             +7.9
+Hold at FF (flow)            +9.9              +10.5             +9.9              +10.5
+Reset crossings (flow)       +59.6, +69.8      +10.9, +11.5      --                --
+ECO change                   --                --                1.41%             2.68%
+Placed cells                 76,010            77,142            76,240            --
+===========================  ================  ================  ================  ================
+
+The bound makes the tree later, so the reset crossings, which count the reset's input delay
+from the mean latency against their fixed bound, fall back to about the release's margin. The
+ECO revision's change rises to 2.68% of the base's 77,142 cells (1,789 added, 112 resized,
+168 moved, 640 removed), within the 3% goal, since the ECO pins' paths keep less margin on
+the later tree and its repair adds more hold cells.
+
+3. Sign-off
+===========
+
+The sign-off command's setup reports at SS gave the following worst paths, in ps, against
+run r21's unbounded layouts.
+
+===============================  ============  ===========  ========  ==========
+Path at SS                       Base, r21     Base, bound  ECO, r21  ECO, bound
+===============================  ============  ===========  ========  ==========
+``rst_core_n`` to the link side  +59.6 (flow)  +0.3         --        -0.6
+``rst_link_n`` to the core side  +69.8 (flow)  +6.6         --        +6.7
+WREADY fan-out                   +30.5         --           +26.0     +1.2
+Worst setup                      +50.2         +0.3         +26.0     -0.6
+===============================  ============  ===========  ========  ==========
+
+The bounded tree's mean latency, some 60 ps later than the unbounded one's, comes off the
+reset-pin crossings one for one, and the ECO revision's repair on the later tree left the
+``rst_core_n`` crossing 0.6 ps short. The ECO revision would fail sign-off, so the base keeps
+the unbounded tree of run r21, whose views fail their load as run r21 gives; that miss stands
+in signoff/pending. A bound that keeps the views' latency range within the budgets and the
+mean latency near release 1.1's 369 ps was not found in this run.
+
+4. Not checked
+==============
+
+Both whole runs were stopped after the timing reports, so their other checks and the project's
+own checks were not run on the bounded layouts. The bound of 40 ps was the only one tried on
+the base besides none. A bound near 58 ps, which the tree builder names as leaving room, was
+not tried on the base; on ``csb_port-1200`` a bound of 60 ps gave the same tree as 40 ps
+(run r20).
