@@ -14,8 +14,10 @@ macros, the clock tree and every other pin are those of the base revision. The m
 in the Camera Speed-Bridge Port Specification, section 7.8.
 
 ``make eco`` builds the revision from the base's routed database, and ``make signoff-eco``
-signs it off with its own configuration. All figures in this note come from the release run
-r13, unless another run is named.
+signs it off with its own configuration. Release 1.2 lays the base out again from the clock
+tree on (Integration Notes, section 11.1), and the unchanged ECO script runs on that base.
+All figures in this note come from the sign-off run r21 of release 1.2, unless another run is
+named.
 
 -------
 2. Pins
@@ -48,20 +50,22 @@ following table. A cell that was resized and moved counts in both rows.
 ===============================  ======
 Cells                            Count
 ===============================  ======
-Base, placed                     82,149
-Added                            991
-Resized                          151
-Moved                            262
-Removed                          458
-Added, resized, moved            1.71%
-Added, resized, moved, removed   2.27%
+Base, placed                     76,010
+Added                            696
+Resized                          166
+Moved                            207
+Removed                          466
+Added, resized, moved            1.41%
+Added, resized, moved, removed   2.02%
 ===============================  ======
 
-The goal of at most 3% counts added, resized and moved cells, and 1.71% is measured against it.
+The goal of at most 3% counts added, resized and moved cells, and 1.41% is measured against it.
 The added cells are buffers on the new long wires and hold cells. The moved cells are the
-port buffers of the read-return inputs, which follow their pins, and 21 of them were hold
-cells of the base that became port buffers again. The removed cells are the base's hold cells
-behind those buffers. No clock buffer or clock gate changed, and no flip-flop was added.
+port buffers of the read-return inputs, which follow their pins. The removed cells are the 411
+hold cells behind those buffers, which the script takes out, and 55 cells that the later
+repair removed. No clock buffer or clock gate changed,
+the base's split clock gates and their nets among them, and no flip-flop was added. In release
+1.1 the same script changed 1.71% of a base of 82,149 cells.
 
 The base names each input pin's buffer ``port_<port>`` and the hold cells behind it
 ``port_<port>_hold<k>``. The frozen check holds ports, clock tree, logic, placement, pins and
@@ -74,8 +78,8 @@ Item        Result
 ports       0 changes
 clock_tree  0 changes
 logic       0 changes
-placement   0 changes beyond the 720 that the exception allows
-pins        0 changes beyond the 265 that the exception allows
+placement   0 changes beyond those of the excepted read-return cells
+pins        0 changes beyond the 265 excepted read-return pins
 outline     0 changes
 listed      every excepted name matches a change
 ==========  =======================================================
@@ -87,17 +91,20 @@ listed      every excepted name matches a change
 The memory-port paths at SS, on the sign-off command's extracted parasitics of each revision
 (``scripts/port_paths.tcl``), have the setup slack given in the following table.
 
-===============  ============  ============
-Paths            Base, 420 ps  ECO, 515 ps
-===============  ============  ============
-WREADY fan-out   +138.8 ps     +43.6 ps
-AWREADY fan-out  +160.5 ps     +50.7 ps
-ARREADY fan-out  +146.5 ps     +46.2 ps
-Other inputs     +165.7 ps     +61.7 ps
-Outputs          +239.0 ps     +85.5 ps
-===============  ============  ============
+===============  ============  ============  ============
+Paths            Base, 420 ps  Base, 515 ps  ECO, 515 ps
+===============  ============  ============  ============
+WREADY fan-out   +125.5 ps     +30.5 ps      +29.8 ps
+AWREADY fan-out  +148.8 ps     +53.8 ps      +40.7 ps
+ARREADY fan-out  +134.7 ps     +39.7 ps      +38.5 ps
+Other inputs     +145.5 ps     +50.5 ps      +73.8 ps
+Outputs          +256.0 ps     +161.0 ps     +115.4 ps
+===============  ============  ============  ============
 
-The worst memory-port slack of the ECO revision is +43.6 ps, on the WREADY fan-out, which
-drives the load enable of the 290 W output registers. The base has 43.8 ps on the same paths
-at 515 ps, so the ECO keeps the base's margin. Hold is met at every corner in both revisions.
-Figures that rest on the typical-only SRAM views are estimates.
+The worst memory-port slack of the ECO revision is +26.0 ps as the sign-off command reads it,
+on the WREADY fan-out to ``m_axi_wdata[253]``'s register, which the fan-out drives as the load
+enable of the 290 W output registers. The script's single-corner reading of the same class is
+3.8 ps better. The WREADY fan-out is also the revision's worst setup path. The base has
++30.5 ps on the same class at 515 ps, so the ECO keeps most of the base's margin. Hold is met
+at every corner in both revisions, +10.2 ps at FF. Figures that rest on the typical-only SRAM
+views are estimates.

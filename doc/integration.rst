@@ -248,11 +248,13 @@ Each timing model is written in a session of its own and without the driving cel
 block's constraints, so that the chip's own drivers count once. ``make views-load`` and
 ``make eco-views-load`` read the views as the chip would: the abstract and each model, one
 corner a session, with the block as a macro in a wrapper, the constraints of each mode moved
-onto the macro's clock pin, and the GDS with the kit's cells. In the release run every pin
-lay on its edge within its span, each model held 2,028 arcs (465 setup, 465 hold and 1,090
-clock-to-output), no pin but the ten constant outputs went unconstrained, every slack in
-section 7 was positive, and the GDS held the 20 SRAMs as black boxes and all 1,028 pin labels
-on their pins.
+onto the macro's clock pin, and the GDS with the kit's cells. On the release 1.2 layouts (run
+r21) every pin lay on its edge within its span, each model held 2,028 arcs (465 setup, 465
+hold and 1,090 clock-to-output), no pin but the ten constant outputs went unconstrained, and
+the GDS held the 20 SRAMs as black boxes and all 1,028 pin labels on their pins. Every slack
+in section 7 was positive through ``csb_port-1200``'s models. Through the base's and the ECO
+revision's, the camera, link and reset interfaces (and the ECO revision's read return) failed
+by 3.1 to 43.9 ps, for the reason given in section 11.1.
 
 The views have the following limits.
 
@@ -269,7 +271,56 @@ The views have the following limits.
 11. Release notes
 -----------------
 
-11.1 Release 1.1
+11.1 Release 1.2
+~~~~~~~~~~~~~~~~
+
+Release 1.2 rebuilds the clock trees of all three revisions, so that every pin of both trees
+keeps the 50 ps clock-path slew limit at SS, TT and FF in both modes. Release 1.1 missed it at
+21 pins of the base and the ECO revision (up to 71.9 ps) and at 6 pins of ``csb_port-1200``
+(up to 53.5 ps). The tree now keeps the SRAM clock pins as its own sinks, in place of the
+hook-up buffers below the register leaves, and splits each clock gate whose registers spread
+over more than 100 um into one gate for each cluster of them (specification section 7.6).
+The RTL, the netlists, the floorplans and the placements are those of release 1.1. The
+revisions of the release are given in the following table.
+
+=================  ===============================================  ===========  ==============
+Revision           Laid out again                                   Core clock   Memory port
+=================  ===============================================  ===========  ==============
+Base               from the clock tree on                           1,066 MHz    420 ps
+ECO                the unchanged ECO script on the new base         1,066 MHz    515 ps
+``csb_port-1200``  from the clock tree on, with a 40 ps skew bound  1,200 MHz    515 ps
+=================  ===============================================  ===========  ==============
+
+What changed in the base's database and its timing is given in the following table, from the
+sign-off runs of release 1.1 (run r18) and release 1.2 (run r21).
+
+=================================  ===========  ================
+Figure                             Release 1.1  Release 1.2
+=================================  ===========  ================
+Clock gates                        154          322 (168 copies)
+Buffers and gates of ``clk_core``  2,207        1,906
+Placed cells                       82,149       76,010
+Cell area                          13,175 um2   12,730.5 um2
+Mean clock latency at SS           369 ps       324 ps
+Setup at SS                        +14.6 ps     +50.2 ps
+Hold at FF                         +7.4 ps      +10.2 ps
+Port-register skew                 22.4 ps      16.8 ps
+Worst clock-tree slew at SS        71.9 ps      42.2 ps
+=================================  ===========  ================
+
+The chip's clock tree balances the memory subsystem's port against the block's insertion
+delay (section 2), so it must be balanced again to the release 1.2 views, which give the new
+trees. The base's and the ECO revision's trees are not bounded in skew, so their registers'
+clock arrivals spread over some 76 ps and their timing models' internal latency over 88 ps
+on ``clk_core`` and 125 ps on ``clk_link``. Read as section 10 describes, with the budgets
+moved onto the block's clock pin by that latency, the camera, link and reset budgets (and in
+the ECO revision the read return) do not fit by 3.1 to 43.9 ps. This stands open in
+signoff/pending. ``csb_port-1200``'s tree is held to 40 ps of skew, and its views load. The ECO revision's change against its
+new base and its memory-port slack are given in the ECO note. Every revision was signed off
+by a whole run of its own (runs r21). The release run of one ``make signoff`` for all three
+revisions from a clean clone has not been made.
+
+11.2 Release 1.1
 ~~~~~~~~~~~~~~~~
 
 Release 1.1 adds ``csb_port-1200`` for the 9,600 MT/s frame memory, at a core clock of
@@ -303,7 +354,7 @@ weaknesses, beside those of release 1.0 that it shares, are the following.
 - The camera inputs have 1.1 ps of hold at FF through the fast model, the least of any
   interface at the block's pins.
 
-11.2 Release 1.0
+11.3 Release 1.0
 ~~~~~~~~~~~~~~~~
 
 Release 1.0 is commit afae584, whose clean ``make signoff`` (run r13) signed off both
