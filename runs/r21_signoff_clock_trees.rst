@@ -18,9 +18,9 @@ cores 7 to 14, with 7 and 8 jobs. The stages up to the clock tree are those of r
 byte for byte: the base's placement is the release's, and ``csb_port-1200``'s floorplan,
 placement and detailed placement were rebuilt and compared equal with run r18's.
 
-After the runs, the committed scripts (commit 3af65ed) rebuilt the
-base and the ECO revision from the clock tree on, and the routed DEF, database and netlist of
-both came out the same, byte for byte, as the signed-off ones. The same rebuild of
+After the runs, the committed scripts (commit 3af65ed, and again commit b1b4afa after run
+r22) rebuilt the base and the ECO revision from the clock tree on, and the routed DEF,
+database and netlist of both came out the same, byte for byte, as the signed-off ones. The same rebuild of
 ``csb_port-1200`` is given in section 5.
 
 This is not the release run. One ``make signoff`` of a fresh clone, with both lanes in one
@@ -101,6 +101,10 @@ gated branches.
 
 5. Own checks and layout figures
 ================================
+
+The routed base and ``csb_port-1200``, with cells coloured by unit, are drawn in
+r21_base_routed.png and r21_1200_routed.png beside this record. The placement is that of
+release 1.1, so the pictures differ from run r13's and run r18's only in the tree's cells.
 
 The project's own checks gave the following results, and every one of them ran.
 
