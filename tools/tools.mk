@@ -86,25 +86,6 @@ eqcheck-placed: $(PLACED_NETLIST)
 equivalence: eqcheck
 equivalence-placed: eqcheck-placed
 
-# Routed netlist of a revision, whose clock-tree stage adds copies of the
-# clock gates
-ROUTED_DB      ?= $(FLOW_DIR)/6_final.odb
-ROUTED_NAME     = $(notdir $(FLOW_DIR))
-ROUTED_DIR      = build/eqcheck/routed_$(ROUTED_NAME)
-ROUTED_NETLIST  = build/eqcheck/csb_port.routed_$(ROUTED_NAME).v
-
-$(ROUTED_NETLIST): $(ROUTED_DB) tools/eqcheck/write_netlist.tcl
-	mkdir -p $(dir $@)
-	EQUIV_DB=$(ROUTED_DB) EQUIV_NETLIST=$@ $(LAYOUT_TOOL) -no_splash -exit \
-	  tools/eqcheck/write_netlist.tcl > $@.log 2>&1 \
-	  || { tail -20 $@.log; exit 1; }
-
-.PHONY: eqcheck-routed equivalence-routed
-eqcheck-routed: $(ROUTED_NETLIST)
-	EQCHECK_THREADS=$(TOOL_THREADS) tools/eqcheck/run.sh $(ROUTED_NETLIST) $(ROUTED_DIR) \
-	  $(EQUIV_STAGES) $(RTL_FILES)
-equivalence-routed: eqcheck-routed
-
 # Netlist of the ECO revision, written from its routed database
 ECO_EQUIV_DB      ?= build/eco/6_final.odb
 ECO_EQUIV_DIR      = build/eqcheck/eco
