@@ -23,6 +23,13 @@ r22) rebuilt the base and the ECO revision from the clock tree on, and the route
 database and netlist of both came out the same, byte for byte, as the signed-off ones. The same rebuild of
 ``csb_port-1200`` is given in section 5.
 
+A fresh clone of commit 520abda ran the test command of the README (``.ci/run``) on cores 0
+to 6 beside other work and passed in 905 s. ``scripts/compare_builds.py`` found its
+synthesized netlist and the base's floorplan, placement and detailed placement (DEF and
+database) the same, byte for byte, as those of the release 1.1 build of run r18; from the
+clock tree on the base differs, as this job intends. ``csb_port-1200``'s netlist and its
+first three stages, rebuilt in the work build, were the same as run r18's too.
+
 This is not the release run. One ``make signoff`` of a fresh clone, with both lanes in one
 invocation, has not been made.
 
@@ -161,7 +168,12 @@ then do not fit. Run r22 tried the bound on the base, and the miss stands in sig
 7. Not checked
 ==============
 
-The antenna check has no rules in the kit. The SRAMs' timing and power views are typical
+The equivalence checker of the flow, run on the base's routed netlist against the RTL,
+ended inconclusive after four minutes, with 3,488 registers of the netlist that it could not
+pair, so that target was taken out again. The sign-off command's equiv and rtl checks, which
+passed on all three routed netlists, are the proof of the split gates. The same checker's run on the ECO revision's routed netlist
+(``make equivalence-eco``), which proved release 1.0's, ended inconclusive the same way, and
+stands as a listed weakness. The antenna check has no rules in the kit. The SRAMs' timing and power views are typical
 only, so paths through them, the power and the IR drop are estimates. The clock-gate enable
 pins are reported by the clock-tree slew check but not held to the clock-path limit. The
 peak memory and wall time of a two-lane ``make signoff`` were not measured, since no such run

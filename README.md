@@ -114,6 +114,10 @@ The known weaknesses are the following.
   FS is offered, so a link reset before the FS reaches the link FIFO leaves a
   gap in the numbers. `csb_port-1200` carries the fix. An FS that reached
   the FIFO and is emptied by the reset keeps its number in every revision.
+- The flow's own equivalence checker ends inconclusive on the routed
+  netlists with split clock gates (`make equivalence-eco`, which proved
+  release 1.0's ECO netlist). The sign-off command's equiv and rtl checks
+  prove every routed netlist.
 - The scan-shift hold check into the other domain's reset synchronizer is
   waived, with its reason in constraints/shift.sdc.
 
