@@ -26,9 +26,9 @@ the clock tree on, and the ECO script runs unchanged on the new base.
 by a whole run of `signoff` on a layout that `make` builds from the committed
 scripts (run r21), and all of the project's own sign-off checks passed. The
 hand-off views of the base and the ECO revision fail their load as the chip
-would read them, which stands open. The release
-run, one `make signoff` of a fresh clone for all three revisions, has not
-been made yet, so release 1.2 is not signed off as one run. Release 1.0 is
+would read them, which stands open. The release run, one `make signoff` of
+a fresh clone for all three revisions, has not been made yet, so release 1.2
+is not signed off as one run. Release 1.0 is
 commit afae584 and release 1.1 commit 5b17606, and each still builds its
 revisions from its own commit. The release notes are in doc/integration.rst,
 section 11.
@@ -82,7 +82,7 @@ committed scripts rebuild byte for byte. The clock-tree stage keeps the SRAM
 clock pins on the tree as sinks and splits each clock gate whose registers
 spread over more than 100 um into one gate for each cluster of at most 60 um,
 and `csb_port-1200` holds its tree to 40 ps of skew (runs r19 to r22,
-specification section 7.6). Open, in signoff/pending:
+specification section 7.6). The following items are open.
 
 - The views of the base and the ECO revision fail their load (`make
   views-load`, `make eco-views-load`): moved onto the block's clock pin by
@@ -91,7 +91,7 @@ specification section 7.6). Open, in signoff/pending:
   read-return budgets miss by 3.1 to 43.9 ps. The 40 ps skew bound of
   `csb_port-1200`, whose views load, passed the load on the base too, but
   left the `rst_core_n` crossing +0.3 ps in the base and -0.6 ps in the ECO
-  revision at sign-off (run r22).
+  revision at sign-off (run r22). This stands in signoff/pending.
 - The release run of one `make signoff` from a fresh clone, which now takes
   the base and then the ECO revision beside `csb_port-1200`, has not been
   made, so `make signoff` has not been seen to exit 0 in one invocation.
