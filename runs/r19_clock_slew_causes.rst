@@ -60,9 +60,8 @@ stretched it to 159.5 um, mostly on M6 and M7, with loads up to 108 um from the 
 ``clknet_8_3__f_clk_core`` took banks 0 to 3 the same way. The leaf buffers on both nets are
 slow because they share the overloaded net, not because of their own loads.
 
-The other eleven pins correct the second cause as written in the issue of this job. They are
-on gated branches, but the gates are the capture units' queue and descriptor gates, whose
-registers the placer spread along the west band: each frame gate of a capture queue clocks 32
+The other eleven pins are on gated branches. The gates are the capture units' queue and
+descriptor gates, whose registers the placer spread along the west band: each frame gate of a capture queue clocks 32
 registers over 204 to 214 um of height, each queue-entry gate 67 registers over 212 to 241 um,
 and each descriptor gate 108 registers over 393 to 409 um. The tree builder joins the branch
 below such a gate in twos to fours, so its nets carry two to five loads over hops of 55 to

@@ -27,7 +27,7 @@ A fresh clone of commit 520abda ran the test command of the README (``.ci/run``)
 to 6 beside other work and passed in 905 s. ``scripts/compare_builds.py`` found its
 synthesized netlist and the base's floorplan, placement and detailed placement (DEF and
 database) the same, byte for byte, as those of the release 1.1 build of run r18; from the
-clock tree on the base differs, as this job intends. ``csb_port-1200``'s netlist and its
+clock tree on the base differs, as intended. ``csb_port-1200``'s netlist and its
 first three stages, rebuilt in the work build, were the same as run r18's too.
 
 This is not the release run. One ``make signoff`` of a fresh clone, with both lanes in one
