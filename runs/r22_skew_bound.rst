@@ -73,11 +73,38 @@ the unbounded tree of run r21, whose views fail their load as run r21 gives; tha
 in signoff/pending. A bound that keeps the views' latency range within the budgets and the
 mean latency near release 1.1's 369 ps was not found in this run.
 
-4. Not checked
+4. A bound of 58 ps
+===================
+
+The tree builder named about 58 ps as the bound that leaves it room, so the base was laid out
+once more with ``cts_max_skew`` at 58.0 in a scratch copy of the flow (four threads), and read
+by the flow's own timing, the clock-tree slew check in functional mode and the views load at
+both corners in both modes. The results are given in the following table, in ps.
+
+===============================  ============  ============  ============
+Figure                           Unbounded     40 ps         58 ps
+===============================  ============  ============  ============
+Latency range at CTS             286 - 362     383 - 418     342 - 378
+Mean core latency at CTS         330.5         389.9         348.3
+Setup at SS (flow)               +33.0         +7.4          +43.6
+Reset crossings (flow)           +59.6, +69.8  +10.9, +11.5  +43.6, +56.0
+Hold at FF (flow)                +9.9          +10.5         +10.3
+Worst clock-tree slew at SS      45.22         47.84         44.94
+Views load                       fails         passes        passes
+Model latency, ``clk_core``, SS  249 - 338     341 - 390     301 - 354
+Model latency, ``clk_link``, SS  201 - 326     375 - 405     324 - 354
+===============================  ============  ============  ============
+
+The 58 ps bound meets the slew limit, keeps the reset crossings' margin and lets the views
+load, so it is the base's next layout. The ECO script on it changed 2.72% of the base's 77,876 cells
+(1,851 added, 121 resized, 144 moved, 263 removed), within the 3% goal but close to it, and
+its own report gave +43.0 ps of setup at SS and +66.4 ps on the memory-port inputs. It was not signed off in this run, and the
+committed scripts keep the base unbounded until it is.
+
+5. Not checked
 ==============
 
-Both whole runs were stopped after the timing reports, so their other checks and the project's
-own checks were not run on the bounded layouts. The bound of 40 ps was the only one tried on
-the base besides none. A bound near 58 ps, which the tree builder names as leaving room, was
-not tried on the base; on ``csb_port-1200`` a bound of 60 ps gave the same tree as 40 ps
-(run r20).
+Both whole runs at 40 ps were stopped after the timing reports, so their other checks and the
+project's own checks were not run on those layouts. The 58 ps layout was read by the flow and
+the project's scripts only, not by the sign-off command, and its ECO revision was not signed
+off. On ``csb_port-1200`` a bound of 60 ps gave the same tree as 40 ps (run r20).
