@@ -98,13 +98,15 @@ Model latency, ``clk_link``, SS  201 - 326     375 - 405     324 - 354
 The 58 ps bound meets the slew limit, keeps the reset crossings' margin and lets the views
 load, so it is the base's next layout. The ECO script on it changed 2.72% of the base's 77,876 cells
 (1,851 added, 121 resized, 144 moved, 263 removed), within the 3% goal but close to it, and
-its own report gave +43.0 ps of setup at SS and +66.4 ps on the memory-port inputs. It was not signed off in this run, and the
-committed scripts keep the base unbounded until it is.
+its own report gave +43.0 ps of setup at SS and +66.4 ps on the memory-port inputs. The sign-off command's slack and electrical checks (``--only
+slack,electrical,clocks``, from a configuration in the build folder that names these layouts)
+passed on both: the worst setup at SS is the ``rst_core_n`` crossing with +47.2 ps in the base
+and +44.3 ps in the ECO revision, and hold at FF +10.2 ps in both. Their clock checks had not
+ended when this record was written, and no whole run was made, so the committed scripts keep
+the base unbounded until one is.
 
 5. Not checked
 ==============
 
 Both whole runs at 40 ps were stopped after the timing reports, so their other checks and the
-project's own checks were not run on those layouts. The 58 ps layout was read by the flow and
-the project's scripts only, not by the sign-off command, and its ECO revision was not signed
-off. On ``csb_port-1200`` a bound of 60 ps gave the same tree as 40 ps (run r20).
+project's own checks were not run on those layouts. The 58 ps layouts were read by the sign-off command's slack and electrical checks only. On ``csb_port-1200`` a bound of 60 ps gave the same tree as 40 ps (run r20).

@@ -91,9 +91,10 @@ specification section 7.6). The following items are open.
   read-return budgets miss by 3.1 to 43.9 ps. The 40 ps skew bound of
   `csb_port-1200`, whose views load, passed the load on the base too, but
   left the `rst_core_n` crossing +0.3 ps in the base and -0.6 ps in the ECO
-  revision at sign-off. A 58 ps bound kept +43.6 ps on that crossing and let
-  the views load, by the flow's timing and the project's scripts, but it has
-  not been signed off (run r22). This stands in signoff/pending.
+  revision at sign-off. A 58 ps bound let the views load and kept +47.2 ps
+  on that crossing in the base and +44.3 ps in the ECO revision by the
+  sign-off command's slack check, but no whole run has been made on it (run
+  r22). This stands in signoff/pending.
 - The release run of one `make signoff` from a fresh clone, which now takes
   the base and then the ECO revision beside `csb_port-1200`, has not been
   made, so `make signoff` has not been seen to exit 0 in one invocation.
