@@ -88,10 +88,10 @@ Pin over 50 ps at SS          Slew   Gate                    Driver   Loads  Dis
 ``clkbuf_leaf_0__021727_/A``  50.04  ``u_cap3`` queue 5      BUFx12   2      102.3 um  113.7 um
 ============================  =====  ======================  =======  =====  ========  ========
 
-The capture units are not held to their regions in this revision, but the spread is the same
-as in the base, whose units are: a queue gate's registers span about 220 um and a descriptor
-gate's about 390 um. The spread belongs to the queues, whose entries are read far from where
-they are written, and not to the missing regions.
+The capture units are not held to their regions in this revision, nor in the base, whose
+own placement shows the same spread: a queue gate's registers span about 220 um and a
+descriptor gate's about 390 um in both. The long gated branches therefore come with the
+queues' placement in either revision, not with this revision's floorplan alone.
 
 4. Conclusion
 =============
