@@ -105,8 +105,11 @@ set cts_root_buffer      BUFx12_ASAP7_75t_L
 set cts_buffers          {BUFx12_ASAP7_75t_L}
 set cts_max_slew         50.0
 set cts_cap_derate       0.75
-# Bound on the tree's skew in ps, or empty for the builder's own
-set cts_max_skew         {}
+# Bound on the tree's skew in ps, or empty for the builder's own. At 58 ps
+# the timing models' internal clock latency stays within the port budgets,
+# so the views load, and the mean latency stays near the release's, which
+# keeps the reset crossings' margin (run r22, section 4).
+set cts_max_skew         58.0
 set macro_clock_pins     {clk wclk rclk}
 set link_delay_buffer    BUFx4_ASAP7_75t_L
 set link_delay_step      25.0
