@@ -1,19 +1,19 @@
 name,figure,value
 csb_port,bench_capture_gbps,77.17
-csb_port,cell_area_um2,12730.5
+csb_port,cell_area_um2,12871.4
 csb_port,core_area_um2,72608.7
 csb_port,die_area_um2,75537.5
 csb_port,die_aspect,3.9068
 csb_port,excepted_endpoints,270
 csb_port,exceptions,11
-csb_port,hold_slack_ns,0.010177
+csb_port,hold_slack_ns,0.010195
 csb_port,max_delays_ns,0.938
 csb_port,period_ns,0.938
-csb_port,power_mw,121.988
-csb_port,setup_slack_ns,0.050194
+csb_port,power_mw,122.216
+csb_port,setup_slack_ns,0.04715
 csb_port,synth_cells,59826
 csb_port,timed_endpoints,84162
-csb_port,wire_length_um,869675
+csb_port,wire_length_um,866725
 csb_port-1200,bench_capture_gbps,86.79
 csb_port-1200,cell_area_um2,13067.3
 csb_port-1200,core_area_um2,72608.7
@@ -30,18 +30,18 @@ csb_port-1200,synth_cells,59820
 csb_port-1200,timed_endpoints,84168
 csb_port-1200,wire_length_um,872440
 csb_port-eco,bench_capture_gbps,77.17
-csb_port-eco,cell_area_um2,12750.8
+csb_port-eco,cell_area_um2,12977.5
 csb_port-eco,core_area_um2,72608.7
 csb_port-eco,die_area_um2,75537.5
 csb_port-eco,die_aspect,3.9068
-csb_port-eco,eco_change_pct,1.40639
+csb_port-eco,eco_change_pct,2.71714
 csb_port-eco,excepted_endpoints,270
 csb_port-eco,exceptions,11
-csb_port-eco,hold_slack_ns,0.010178
+csb_port-eco,hold_slack_ns,0.010195
 csb_port-eco,max_delays_ns,0.938
 csb_port-eco,period_ns,0.938
-csb_port-eco,power_mw,122.044
-csb_port-eco,setup_slack_ns,0.025963
+csb_port-eco,power_mw,122.288
+csb_port-eco,setup_slack_ns,0.044304
 csb_port-eco,synth_cells,59826
 csb_port-eco,timed_endpoints,84162
-csb_port-eco,wire_length_um,902611
+csb_port-eco,wire_length_um,901623
