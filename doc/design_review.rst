@@ -197,15 +197,16 @@ the requirements, the plan and the change alone.
 |         | clock period. The testbench meets that     |          | the released revisions.                    |                                |        |
 |         | window only at 0.833 ns.                   |          |                                            |                                |        |
 +---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
-| T1      | A clean build of the base and the ECO      | high     | None in the flow, since this job lays the  | sign-off of all three          | open   |
-|         | revision no longer gives the release 1.1   |          | base out again from the tree on and the    | revisions, run r21; views of   |        |
-|         | layout: the clock-tree stage is shared, so |          | ECO runs on the new base. The release      | release 1.2                    |        |
+| T1      | A clean build of the base and the ECO      | high     | None in the flow, since this job lays the  | sign-off of the base and the   | open   |
+|         | revision no longer gives the release 1.1   |          | base out again from the tree on and the    | ECO revision, runs r23 and     |        |
+|         | layout: the clock-tree stage is shared, so |          | ECO runs on the new base. The release      | r24; views of release 1.2      |        |
 |         | from the tree on the base changes (82      |          | notes of 1.2 give the new latency and      |                                |        |
 |         | gates split into 168 copies, no SRAM hook- |          | views, and the chip must balance the       |                                |        |
-|         | up buffers), and its mean clock latency at |          | memory port against the release 1.2 views. |                                |        |
-|         | SS falls from 369.4 to 324.0 ps. A chip    |          |                                            |                                |        |
-|         | balanced to the release 1.1 views would    |          |                                            |                                |        |
-|         | lose that much on the memory-port inputs.  |          |                                            |                                |        |
+|         | up buffers, a 58 ps skew bound), and its   |          | memory port against the release 1.2 views. |                                |        |
+|         | mean clock latency at SS moves from 369.4  |          |                                            |                                |        |
+|         | to 340.0 ps. A chip balanced to the        |          |                                            |                                |        |
+|         | release 1.1 views would lose that much on  |          |                                            |                                |        |
+|         | the memory-port inputs.                    |          |                                            |                                |        |
 +---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
 | T2      | The split cuts clusters along the longer   | low      | Not changed in this release, whose layouts | clock-tree slew check, runs    | open   |
 |         | side of a gate's register box only. The    |          | pass the slew check with 42 to 45 ps at    | r21                            |        |

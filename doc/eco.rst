@@ -16,7 +16,7 @@ in the Camera Speed-Bridge Port Specification, section 7.8.
 ``make eco`` builds the revision from the base's routed database, and ``make signoff-eco``
 signs it off with its own configuration. Release 1.2 lays the base out again from the clock
 tree on (Integration Notes, section 11.1), and the unchanged ECO script runs on that base.
-All figures in this note come from the sign-off run r21 of release 1.2, unless another run is
+All figures in this note come from the sign-off run r23 of release 1.2, unless another run is
 named.
 
 -------
@@ -50,22 +50,24 @@ following table. A cell that was resized and moved counts in both rows.
 ===============================  ======
 Cells                            Count
 ===============================  ======
-Base, placed                     76,010
-Added                            696
-Resized                          166
-Moved                            207
-Removed                          466
-Added, resized, moved            1.41%
-Added, resized, moved, removed   2.02%
+Base, placed                     77,876
+Added                            1,851
+Resized                          121
+Moved                            144
+Removed                          263
+Added, resized, moved            2.72%
+Added, resized, moved, removed   3.05%
 ===============================  ======
 
-The goal of at most 3% counts added, resized and moved cells, and 1.41% is measured against it.
+The goal of at most 3% counts added, resized and moved cells, and 2.72% is measured against it.
 The added cells are buffers on the new long wires and hold cells. The moved cells are the
-port buffers of the read-return inputs, which follow their pins. The removed cells are the 411
-hold cells behind those buffers, which the script takes out, and 55 cells that the later
+port buffers of the read-return inputs, which follow their pins. The removed cells are the 145
+hold cells behind those buffers, which the script takes out, and 118 cells that the later
 repair removed. No clock buffer or clock gate changed,
-the base's split clock gates and their nets among them, and no flip-flop was added. In release
-1.1 the same script changed 1.71% of a base of 82,149 cells.
+the base's split clock gates and their nets among them, and no flip-flop was added. On run
+r21's base, whose tree had no skew bound, the same script changed 1.41% of 76,010 cells, and
+in release 1.1 1.71% of 82,149; the split of the added cells between wire and hold buffers was
+not counted in either run.
 
 The base names each input pin's buffer ``port_<port>`` and the hold cells behind it
 ``port_<port>_hold<k>``. The frozen check holds ports, clock tree, logic, placement, pins and
@@ -94,17 +96,17 @@ The memory-port paths at SS, on the sign-off command's extracted parasitics of e
 ===============  ============  ============  ============
 Paths            Base, 420 ps  Base, 515 ps  ECO, 515 ps
 ===============  ============  ============  ============
-WREADY fan-out   +125.5 ps     +30.5 ps      +29.8 ps
-AWREADY fan-out  +148.8 ps     +53.8 ps      +40.7 ps
-ARREADY fan-out  +134.7 ps     +39.7 ps      +38.5 ps
-Other inputs     +145.5 ps     +50.5 ps      +73.8 ps
-Outputs          +256.0 ps     +161.0 ps     +115.4 ps
+WREADY fan-out   +208.7 ps     +113.7 ps     +110.8 ps
+AWREADY fan-out  +176.9 ps     +81.9 ps      +72.6 ps
+ARREADY fan-out  +164.1 ps     +69.1 ps      +62.5 ps
+Other inputs     +217.8 ps     +122.8 ps     +77.9 ps
+Outputs          +256.4 ps     +161.4 ps     +123.8 ps
 ===============  ============  ============  ============
 
-The worst memory-port slack of the ECO revision is +26.0 ps as the sign-off command reads it,
-on the WREADY fan-out to ``m_axi_wdata[253]``'s register, which the fan-out drives as the load
-enable of the 290 W output registers. The script's single-corner reading of the same class is
-3.8 ps better. The WREADY fan-out is also the revision's worst setup path. The base has
-+30.5 ps on the same class at 515 ps, so the ECO keeps most of the base's margin. Hold is met
-at every corner in both revisions, +10.2 ps at FF. Figures that rest on the typical-only SRAM
-views are estimates.
+The worst memory-port slack of the ECO revision is +62.9 ps as the sign-off command reads it,
+on the ARREADY fan-out to ``u_spill.u_reader.m_axi_arlen[2]``. ``scripts/port_paths.tcl``,
+which loads the slow corner alone, reads the class 0.4 ps worse. The revision's worst setup path is the ``rst_core_n``
+reset crossing, +44.3 ps. The base has +69.1 ps on the same class at 515 ps, so the ECO keeps
+most of the base's margin; the other inputs, the moved read-return pins among them, keep +77.9 ps
+against the base's +122.8 ps. Hold is met at every corner in both revisions, +10.2 ps at FF. Figures that
+rest on the typical-only SRAM views are estimates.

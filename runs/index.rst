@@ -41,6 +41,8 @@ r21  3af65ed  whole sign-off, base      +50.2     0       +10.2  0         0    
 r21  3af65ed  whole sign-off, ECO       +26.0     0       +10.2  0         0    12,751 um2
 r21  3af65ed  whole sign-off, 1200      +10.0     0       +8.4   0         0    13,067 um2
 r22  2912558  bounded base, ECO timing  -0.6      --      --     --        --   --
+r23  40089fe  whole sign-off, base      +47.2     0       +10.2  0         0    12,871 um2
+r23  40089fe  whole sign-off, ECO       +44.3     0       +10.2  0         0    12,977 um2
 ===  =======  ========================  ========  ======  =====  ========  ===  ==========
 
 Hold is the worst over both modes; in r04 and r05 it is in shift mode, and
@@ -62,4 +64,6 @@ lays out the clock-tree attempts from the released placements (its row gives the
 chosen attempt on the flow's extraction), and r21 signs off each revision's release 1.2 layout
 in a whole run of its own, on layouts that commit 3af65ed rebuilds byte for byte. Run r22
 tries the 1,200 MHz revision's skew bound on the base and the ECO revision, whose sign-off
-timing then misses by 0.6 ps in the ECO revision, which its WNS gives (+0.3 ps in the base).
+timing then misses by 0.6 ps in the ECO revision, which its WNS gives (+0.3 ps in the base). Run r23
+signs off the base and the ECO revision in whole runs with the 58 ps bound that commit 40089fe
+sets for the base.
