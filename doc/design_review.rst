@@ -209,9 +209,9 @@ the requirements, the plan and the change alone.
 |         | the memory-port inputs.                    |          |                                            |                                |        |
 +---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
 | T2      | The split cuts clusters along the longer   | low      | Not changed in this release, whose layouts | clock-tree slew check, runs    | open   |
-|         | side of a gate's register box only. The    |          | pass the slew check with 42 to 45 ps at    | r21                            |        |
-|         | lane gates of u_cap3 (boxes of about 92 x  |          | SS. The specification states the rule as   |                                |        |
-|         | 105 um) keep clusters some 92 um wide, and |          | built.                                     |                                |        |
+|         | side of a gate's register box only. The    |          | pass the slew check with 41.9 to 46.2 ps   | r21 and r24                    |        |
+|         | lane gates of u_cap3 (boxes of about 92 x  |          | at SS. The specification states the rule   |                                |        |
+|         | 105 um) keep clusters some 92 um wide, and |          | as built.                                  |                                |        |
 |         | csb_port-1200 has six of 88 to 90 um, so a |          |                                            |                                |        |
 |         | hop of 80 um or more can remain on the     |          |                                            |                                |        |
 |         | other axis.                                |          |                                            |                                |        |
@@ -222,13 +222,13 @@ the requirements, the plan and the change alone.
 |         | legalization then moves the copy up to     |          |                                            |                                |        |
 |         | 21.2 um from its cluster.                  |          |                                            |                                |        |
 +---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
-| T4      | With the SRAM clock pins as tree sinks and | low      | Paths through the macros are marked as     | macro clock arrival, runs r20  | open   |
-|         | no skew bound, the link FIFO's read clocks |          | estimates. A 40 ps skew bound brings every | and r22; views load            |        |
-|         | arrive 97 ps before the link registers'    |          | macro clock within 45 ps of its tree's     |                                |        |
-|         | mean in the base, so hold out of the       |          | mean, but costs the base's reset crossing  |                                |        |
-|         | register files rests on their typical-only |          | its margin (run r22), so only              |                                |        |
-|         | clock-to-output, and the views' internal   |          | csb_port-1200 has it.                      |                                |        |
-|         | latency spans 125 ps on clk_link.          |          |                                            |                                |        |
+| T4      | With the SRAM clock pins as tree sinks and | low      | The base's tree is held to 58 ps of skew:  | macro clock arrival, run r23;  | closed |
+|         | no skew bound, the link FIFO's read clocks |          | the read clocks arrive 22 and 31 ps after  | views load, run r24            |        |
+|         | arrive 97 ps before the link registers'    |          | the link registers' mean, the models'      |                                |        |
+|         | mean in the base, so hold out of the       |          | internal latency spans 29.6 ps on clk_link |                                |        |
+|         | register files rests on their typical-only |          | and 52.5 ps on clk_core, and the views     |                                |        |
+|         | clock-to-output, and the views' internal   |          | load. Paths through the macros stay marked |                                |        |
+|         | latency spans 125 ps on clk_link.          |          | as estimates.                              |                                |        |
 +---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
 | T5      | The first form of run r20's record left    | low      | The record gives them.                     | run r20 record                 | closed |
 |         | out the ECO revision, the scan-shift mode  |          |                                            |                                |        |

@@ -165,18 +165,18 @@ hold in ps).
 ==============  ==========  ==========  ==========  ==========  ==========  ==========
 Interface       Base, SS    Base, FF    ECO, SS     ECO, FF     1200, SS    1200, FF
 ==============  ==========  ==========  ==========  ==========  ==========  ==========
-Read return     +47.4       +8.0        +22.2       +15.8       +38.2       +14.0
-Read address    +73.3       +19.9       +37.2       +19.7       +19.1       +14.5
-Write           +64.6       +19.8       +29.1       +20.5       +23.2       +9.9
-Cameras         +52.7       +18.6       +52.7       +18.6       +11.8       +1.1
-Link            +61.3       +19.3       +61.2       +19.3       +60.1       +20.6
-Resets          +64.9       +21.0       +65.5       +21.4       +82.8       +30.7
-Test            +72.3       +20.2       +65.3       +20.9       +20.2       +16.8
+Read return     +51.5       +13.6       +16.8       +8.5        +11.0       +9.8
+Read address    +58.2       +19.7       +57.6       +19.7       +16.8       +22.2
+Write           +51.3       +16.7       +52.3       +17.6       +16.9       +21.3
+Cameras         +25.5       +9.8        +25.5       +9.8        +24.1       +14.2
+Link            +58.3       +18.2       +58.2       +18.1       +61.2       +20.4
+Resets          +58.6       +18.8       +59.3       +19.3       +64.2       +23.5
+Test            +70.6       +19.1       +69.4       +18.0       +26.0       +22.1
 ==============  ==========  ==========  ==========  ==========  ==========  ==========
 
-The figures of ``csb_port-1200`` come from ``make views-1200-load`` on the views of the
-release run r18. Its camera inputs keep only 1.1 ps of hold through the fast model, so the
-PHY adapters must keep to the 0 ps least delay of the camera budget exactly.
+The figures come from the views of the release 1.2 layouts (run r24), in functional mode;
+the loads in shift mode passed too. The camera inputs of the base and the ECO revision keep
+9.8 ps of hold through the fast model, and the ECO revision's read return 8.5 ps.
 
 --------------------
 8. Power and IR drop
@@ -185,15 +185,15 @@ PHY adapters must keep to the 0 ps least delay of the camera budget exactly.
 The block's supply pins are its vertical M7 straps (VDD and VSS at 10.8 um pitch), and nothing
 in the block is routed above M7. The chip's grid connects to them from above. For analysis the
 banks take 2.0 mW each and the four smaller macros 0.8 mW each, 35.2 mW per copy. In the
-workload run the sign-off command read 121.6 mW at TT for either released revision, of which
-96.5 mW come from the SRAMs, and 132.5 mW for ``csb_port-1200`` at 1,200 MHz, of which
-103.7 mW come from the SRAMs. The SRAMs' power tables are typical only, so the figures are
+workload run of release 1.2 (runs r23 and r24) the sign-off command read 122.2 mW at TT for the
+base and 122.3 mW for the ECO revision, of which 96.5 mW come from the SRAMs, and 133.1 mW for
+``csb_port-1200`` at 1,200 MHz, of which 103.7 mW come from the SRAMs. The SRAMs' power tables are typical only, so the figures are
 estimates.
 
 Static IR drops add across the hierarchy, so the chip's limit is shared between the levels.
 The block holds its own drop to 3% per rail, measured from its M7 pins, and used
-1.19% (8.3 mV) of it in the base, 1.18% in the ECO revision and 1.09% (7.6 mV) in
-``csb_port-1200`` with the workload's activity at 1,200 MHz (estimates). The chip's grid must
+1.01% (7.0 mV) of it in the base and the ECO revision and 1.18% (8.2 mV) in
+``csb_port-1200`` with the workload's activity at 1,200 MHz (estimates, release 1.2). The chip's grid must
 hold the drop from the chip's supply to those pins within the chip's limit less 3%.
 
 -------
@@ -249,12 +249,12 @@ block's constraints, so that the chip's own drivers count once. ``make views-loa
 ``make eco-views-load`` read the views as the chip would: the abstract and each model, one
 corner a session, with the block as a macro in a wrapper, the constraints of each mode moved
 onto the macro's clock pin, and the GDS with the kit's cells. On the release 1.2 layouts (run
-r21) every pin lay on its edge within its span, each model held 2,028 arcs (465 setup, 465
+r24) every pin lay on its edge within its span, each model held 2,028 arcs (465 setup, 465
 hold and 1,090 clock-to-output), no pin but the ten constant outputs went unconstrained, and
 the GDS held the 20 SRAMs as black boxes and all 1,028 pin labels on their pins. Every slack
-in section 7 was positive through ``csb_port-1200``'s models. Through the base's and the ECO
-revision's, the camera, link and reset interfaces (and the ECO revision's read return) failed
-by 3.1 to 43.9 ps, for the reason given in section 11.1.
+in section 7 was positive through the models of all three revisions, at both corners in both
+modes. The base's models give an internal clock latency of 301.1 to 353.6 ps on ``clk_core``
+and 324.0 to 353.6 ps on ``clk_link`` at SS.
 
 The views have the following limits.
 
@@ -278,47 +278,48 @@ Release 1.2 rebuilds the clock trees of all three revisions, so that every pin o
 keeps the 50 ps clock-path slew limit at SS, TT and FF in both modes. Release 1.1 missed it at
 21 pins of the base and the ECO revision (up to 71.9 ps) and at 6 pins of ``csb_port-1200``
 (up to 53.5 ps). The tree now keeps the SRAM clock pins as its own sinks, in place of the
-hook-up buffers below the register leaves, and splits each clock gate whose registers spread
-over more than 100 um into one gate for each cluster of them (specification section 7.6).
-The RTL, the netlists, the floorplans and the placements are those of release 1.1. The
-revisions of the release are given in the following table.
+hook-up buffers below the register leaves, splits each clock gate whose registers spread
+over more than 100 um into one gate for each cluster of them, and holds the tree's skew to a
+bound (specification section 7.6). The RTL, the netlists, the floorplans and the placements
+are those of release 1.1. The revisions of the release are given in the following table.
 
 =================  ===============================================  ===========  ==============
 Revision           Laid out again                                   Core clock   Memory port
 =================  ===============================================  ===========  ==============
-Base               from the clock tree on                           1,066 MHz    420 ps
+Base               from the clock tree on, with a 58 ps skew bound  1,066 MHz    420 ps
 ECO                the unchanged ECO script on the new base         1,066 MHz    515 ps
 ``csb_port-1200``  from the clock tree on, with a 40 ps skew bound  1,200 MHz    515 ps
 =================  ===============================================  ===========  ==============
 
 What changed in the base's database and its timing is given in the following table, from the
-sign-off runs of release 1.1 (run r18) and release 1.2 (run r21).
+sign-off runs of release 1.1 (run r18) and release 1.2 (runs r23 and r24).
 
 =================================  ===========  ================
 Figure                             Release 1.1  Release 1.2
 =================================  ===========  ================
 Clock gates                        154          322 (168 copies)
-Buffers and gates of ``clk_core``  2,207        1,906
-Placed cells                       82,149       76,010
-Cell area                          13,175 um2   12,730.5 um2
-Mean clock latency at SS           369 ps       324 ps
-Setup at SS                        +14.6 ps     +50.2 ps
+Placed cells                       82,149       77,876
+Cell area                          13,175 um2   12,871.4 um2
+Mean clock latency at SS           369 ps       340 ps
+Setup at SS                        +14.6 ps     +47.2 ps
 Hold at FF                         +7.4 ps      +10.2 ps
-Port-register skew                 22.4 ps      16.8 ps
-Worst clock-tree slew at SS        71.9 ps      42.2 ps
+Port-register skew                 22.4 ps      19.3 ps
+Worst clock-tree slew at SS        71.9 ps      41.9 ps
 =================================  ===========  ================
 
 The chip's clock tree balances the memory subsystem's port against the block's insertion
 delay (section 2), so it must be balanced again to the release 1.2 views, which give the new
-trees. The base's and the ECO revision's trees are not bounded in skew, so their registers'
-clock arrivals spread over some 76 ps and their timing models' internal latency over 88 ps
-on ``clk_core`` and 125 ps on ``clk_link``. Read as section 10 describes, with the budgets
-moved onto the block's clock pin by that latency, the camera, link and reset budgets (and in
-the ECO revision the read return) do not fit by 3.1 to 43.9 ps. This stands open in
-signoff/pending. ``csb_port-1200``'s tree is held to 40 ps of skew, and its views load. The ECO revision's change against its
-new base and its memory-port slack are given in the ECO note. Every revision was signed off
-by a whole run of its own (runs r21). The release run of one ``make signoff`` for all three
-revisions from a clean clone has not been made.
+trees: the base's mean register arrival at SS is 29 ps earlier than release 1.1's. The
+base's timing models now span 52.5 ps of internal latency on ``clk_core`` and 29.6 ps on
+``clk_link``, and every interface keeps positive slack through the views of all three
+revisions (section 7). The ECO revision's change against its new base, 2.72% of the base's
+cells, and its memory-port slack are given in the ECO note.
+
+The release was signed off by one ``make signoff`` of a fresh clone of commit 255c27d with an
+empty build folder (run r24): SIGNOFF PASS for ``csb_port``, ``csb_port-eco`` and
+``csb_port-1200``, and the project's own checks passed on all three. The run took 2 hours 57 minutes 50 seconds with a
+peak of 38.0 GB of memory. Its lock check was not applicable, since the clone lay outside the
+project's folder; the lock check of the same commit passed there.
 
 11.2 Release 1.1
 ~~~~~~~~~~~~~~~~

@@ -15,23 +15,22 @@ the memory-port budget from 420 to 515 ps, and `csb_port-1200`, laid out
 afresh at 1,200 MHz for the 9,600 MT/s frame memory with the ECO revision's
 pins and budget.
 
-![Routed base revision, cells by unit and pins by interface (run r21)](runs/r21_base_small.png)
+![Routed base revision, cells by unit and pins by interface (run r24)](runs/r24_base_small.png)
 
-**Release 1.2** (in progress) rebuilds the clock trees of all three revisions,
-so that every pin of both trees keeps the 50 ps clock-path slew limit at SS,
-TT and FF in both modes. The base and the ECO revision keep the frozen RTL,
-netlist, floorplan and placement of release 1.0 and are laid out again from
-the clock tree on, and the ECO script runs unchanged on the new base.
-`csb_port-1200` keeps its RTL patch and netlist. Each revision was signed off
-by a whole run of `signoff` on a layout that `make` builds from the committed
-scripts (run r21), and all of the project's own sign-off checks passed. The
-hand-off views of the base and the ECO revision fail their load as the chip
-would read them, which stands open. The release run, one `make signoff` of
-a fresh clone for all three revisions, has not been made yet, so release 1.2
-is not signed off as one run. Release 1.0 is
-commit afae584 and release 1.1 commit 5b17606, and each still builds its
-revisions from its own commit. The release notes are in doc/integration.rst,
-section 11.
+**Release 1.2** is signed off at commit 255c27d; the commits after it change
+only the run records and documents. It rebuilds the clock trees of all three
+revisions, so that every pin of both trees keeps the 50 ps clock-path slew
+limit at SS, TT and FF in both modes. The base and the ECO revision keep the
+frozen RTL, netlist, floorplan and placement of release 1.0 and are laid out
+again from the clock tree on, with the tree held to 58 ps of skew, and the
+ECO script runs unchanged on the new base. `csb_port-1200` keeps its RTL
+patch and netlist, and its tree is held to 40 ps. One `make signoff` of a
+fresh clone of commit 255c27d with an empty build folder gave SIGNOFF PASS
+for all three revisions, and every one of the project's own sign-off checks
+passed (run r24: 2 hours 57 minutes 50 seconds of wall time, 38.0 GB of
+peak memory). Release 1.0 is commit afae584 and release 1.1 commit 5b17606,
+and each still builds its revisions from its own commit. The
+release notes are in doc/integration.rst, section 11.
 
 The specification is doc/spec.rst, the ports and registers doc/interface.rst,
 the chip-level rules and release notes doc/integration.rst, the review of the
@@ -42,31 +41,32 @@ revision builds from a copy of it with the patch in rtl_1200/ applied.
 ## Targets and results
 
 The following table compares the specification's targets with the figures of
-the whole sign-off of each revision on its release 1.2 layout (run r21).
-runs/index.rst lists every run. Timing is the sign-off command's, on extracted
-parasitics with 5% OCV.
+the release run of release 1.2 (run r24, commit 255c27d). runs/index.rst
+lists every run. Timing is the sign-off command's, on extracted parasitics
+with 5% OCV.
 
 | Target | Specification | Base revision | ECO revision | csb_port-1200 |
 |---|---|---|---|---|
-| Core clock setup, SS | 1,066 MHz (0.938 ns); 1,200 MHz (0.833 ns) for csb_port-1200 | +50.2 ps | +26.0 ps | +10.0 ps |
+| Core clock setup, SS | 1,066 MHz (0.938 ns); 1,200 MHz (0.833 ns) for csb_port-1200 | +47.2 ps (reset crossing) | +44.3 ps (reset crossing) | +10.0 ps |
 | Hold, both modes, every corner | at least 0 | +10.2 ps at FF | +10.2 ps at FF | +8.4 ps at FF |
 | Link clock setup | 250 MHz | met in both modes | met in both modes | met in both modes |
-| Scan shift setup, SS | 100 MHz | +659.7 ps | +659.7 ps | +507.5 ps |
-| Memory-port budget | 420 ps base, 515 ps ECO and csb_port-1200 | met at 420 ps, +125.5 ps worst | met at 515 ps, +26.0 ps worst (WREADY fan-out) | met at 515 ps, +13.0 ps worst (ARREADY fan-out) |
-| Port-register skew | within 30 ps | 16.8 ps | 17.0 ps | 12.9 ps |
-| Clock-pin slew at TT | at most 60 ps | 31.6 ps | 31.8 ps | 27.3 ps |
-| Clock-tree slew, every pin, corner and mode | at most 50 ps | 42.2, 36.9, 34.8 ps at SS, TT, FF, 0 pins over | 42.2, 36.9, 34.8 ps, 0 pins over | 46.2, 41.5, 39.9 ps, 0 pins over |
-| ECO change | at most 3% of cells | | 1.41% (696 added, 166 resized, 207 moved; 2.02% with 466 removed) | |
+| Scan shift setup, SS | 100 MHz | +654.1 ps | +654.0 ps | +507.5 ps |
+| Memory-port budget | 420 ps base, 515 ps ECO and csb_port-1200 | met at 420 ps, +164.1 ps worst (ARREADY fan-out) | met at 515 ps, +62.9 ps worst (ARREADY fan-out) | met at 515 ps, +13.0 ps worst (ARREADY fan-out) |
+| Port-register skew | within 30 ps | 19.3 ps | 19.7 ps | 12.9 ps |
+| Clock-pin slew at TT | at most 60 ps | 29.8 ps | 30.3 ps | 27.3 ps |
+| Clock-tree slew, every pin, corner and mode | at most 50 ps | 41.9, 36.6, 34.6 ps at SS, TT, FF, 0 pins over | 42.2, 36.9, 35.0 ps, 0 pins over | 46.2, 41.5, 39.9 ps, 0 pins over |
+| ECO change | at most 3% of cells | | 2.72% (1,851 added, 121 resized, 144 moved; 3.05% with 263 removed) | |
 | ECO clock tree, macros, other pins | unchanged | | unchanged, frozen check | |
 | Capture throughput | at least 72 Gb/s | 77.17 Gb/s (bench workload) | same RTL | 86.79 Gb/s at 0.833 ns |
 | Size | about 50,000 cells, 20 SRAMs | 59,826 cells synthesized, 20 SRAMs | same netlist logic | 59,820 cells from the patched RTL |
 | SLVT share | at most 28% of cells | 0% | 0% | 0% |
-| Outline | strip about 4:1, 48% start | 3.91:1, 48.0% at the floorplan, 50.7% routed | same outline, 50.7% routed | same outline, 47.99% at the floorplan, 51.1% routed |
+| Outline | strip about 4:1, 48% start | 3.91:1, 48.0% at the floorplan, 50.9% routed | same outline, 51.0% routed | same outline, 47.99% at the floorplan, 51.1% routed |
 | Die area | at most 76,000 um2 | 75,537.5 um2 | 75,537.5 um2 | 75,537.5 um2 |
 | Routing layers | M1 to M7 | 0 violations | 0 violations | 0 violations |
-| Static IR drop | 3% per rail | 1.31% (estimate) | 1.31% (estimate) | 1.18% (estimate) |
+| Static IR drop | 3% per rail | 1.01% (estimate) | 1.01% (estimate) | 1.18% (estimate) |
 | Coverage | 90% of lines and branches | 99.3% and 98.1% | same bench | 99.2% and 97.8% |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (r21) | SIGNOFF PASS (r21) | SIGNOFF PASS (r21) |
+| Hand-off views | load as the chip reads them | pass, SS and FF, both modes | pass | pass |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (r24) | SIGNOFF PASS (r24) | SIGNOFF PASS (r24) |
 
 IR drop and every path through an SRAM rest on the SRAMs' typical-only views
 and stated power, so those figures are estimates. The clock-tree slew is
@@ -77,39 +77,33 @@ extraction of the routed layout.
 
 Each revision is routed to GDS and passes the sign-off command and the
 project's own checks (scan shift, four-state, SLVT share, clock-tree slew,
-and the memory-port paths at 1,200 MHz) in run r21, on layouts that the
-committed scripts rebuild byte for byte. The clock-tree stage keeps the SRAM
-clock pins on the tree as sinks and splits each clock gate whose registers
-spread over more than 100 um into one gate for each cluster of at most 60 um,
-and `csb_port-1200` holds its tree to 40 ps of skew (runs r19 to r22,
-specification section 7.6). The following items are open.
+and the memory-port paths at 1,200 MHz) in the release run r24, one `make
+signoff` from a fresh clone. The clock-tree stage keeps the SRAM clock pins
+on the tree as sinks, splits each clock gate whose registers spread over more
+than 100 um into one gate for each cluster of at most 60 um, and holds the
+tree to 58 ps of skew in the base and the ECO revision and to 40 ps in
+`csb_port-1200` (runs r19 to r24, specification section 7.6). The hand-off
+views of all three revisions load as the chip reads them. The following items
+are open.
 
-- The views of the base and the ECO revision fail their load (`make
-  views-load`, `make eco-views-load`): moved onto the block's clock pin by
-  the models' internal latency, which the unbounded trees spread over 88 ps on
-  `clk_core` and 125 ps on `clk_link`, the camera, link, reset and (ECO)
-  read-return budgets miss by 3.1 to 43.9 ps. The 40 ps skew bound of
-  `csb_port-1200`, whose views load, passed the load on the base too, but
-  left the `rst_core_n` crossing +0.3 ps in the base and -0.6 ps in the ECO
-  revision at sign-off. A 58 ps bound let the views load and kept +47.2 ps
-  on that crossing in the base and +44.3 ps in the ECO revision by the
-  sign-off command's slack check, but no whole run has been made on it (run
-  r22). This stands in signoff/pending.
-- The release run of one `make signoff` from a fresh clone, which now takes
-  the base and then the ECO revision beside `csb_port-1200`, has not been
-  made, so `make signoff` has not been seen to exit 0 in one invocation.
+- In `csb_port-1200` the units are not held to the floorplan's regions
+  (signoff/pending, `unit_regions`). Five tries at holding the capture units
+  in the west band cost 44 to 502 ps of setup at 0.833 ns (run r15), so the
+  units are placed freely.
+- The release run's clone lay outside the project's own folder, so the
+  sign-off command found no lock to compare and its lock check was not
+  applicable in that run. The lock check of the same commit passed in the
+  project's folder (`signoff run --only lock`, run r24) and passes in CI.
 
 The known weaknesses are the following.
 
-- In `csb_port-1200` the units are not held to the floorplan's regions. Five
-  tries at holding the capture units in the west band cost 44 to 502 ps of
-  setup at 0.833 ns (run r15), so the units are placed freely.
 - The release 1.2 trees are earlier than those of release 1.1 (mean latency
-  324 ps in the base against 369 ps), so a chip balanced to the release 1.1
+  340 ps in the base against 369 ps), so a chip balanced to the release 1.1
   views must be balanced again to the release 1.2 views.
 - Every path into and out of the SRAMs and register files rests on their
-  typical-only views. In the base the link FIFO's read clocks arrive 97 ps
-  before the link registers' mean.
+  typical-only views.
+- The ECO revision's change is 2.72% of the base's cells, near the 3% goal;
+  on the unbounded tree of run r21 it was 1.41%.
 - The split cuts a gate's registers along one side only, so a cluster can be
   some 90 um wide, and a copy that falls on an SRAM is moved up to 21 um off
   its cluster's middle. The trees meet the slew limit with these as they are.
@@ -117,10 +111,10 @@ The known weaknesses are the following.
   FS is offered, so a link reset before the FS reaches the link FIFO leaves a
   gap in the numbers. `csb_port-1200` carries the fix. An FS that reached
   the FIFO and is emptied by the reset keeps its number in every revision.
-- The flow's own equivalence checker ends inconclusive on the routed
+- The flow's own equivalence checker ended inconclusive on run r21's routed
   netlists with split clock gates (`make equivalence-eco`, which proved
-  release 1.0's ECO netlist). The sign-off command's equiv and rtl checks
-  prove every routed netlist.
+  release 1.0's ECO netlist), and was not run on the release 1.2 netlists.
+  The sign-off command's equiv and rtl checks prove every routed netlist.
 - The scan-shift hold check into the other domain's reset synchronizer is
   waived, with its reason in constraints/shift.sdc.
 
