@@ -317,9 +317,10 @@ cells, and its memory-port slack are given in the ECO note.
 
 The release was signed off by one ``make signoff`` of a fresh clone of commit 255c27d with an
 empty build folder (run r24): SIGNOFF PASS for ``csb_port``, ``csb_port-eco`` and
-``csb_port-1200``, and the project's own checks passed on all three. The run took 2 hours 57 minutes 50 seconds with a
-peak of 38.0 GB of memory. Its lock check was not applicable, since the clone lay outside the
-project's folder; the lock check of the same commit passed there.
+``csb_port-1200``, and the project's own checks passed on all three. The run took 2 hours
+57 minutes 50 seconds with a peak of 38.0 GB of memory. Its lock check was not applicable,
+since the clone lay outside the project's folder; the lock check of the same commit passed
+there.
 
 11.2 Release 1.1
 ~~~~~~~~~~~~~~~~

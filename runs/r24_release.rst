@@ -139,7 +139,15 @@ and 324.0 to 353.6 ps on ``clk_link``, against 249.3 to 337.7 and 200.7 to 326.2
 r21, whose loads failed. The pending rows ``views_load_base`` and ``views_load_eco`` are
 removed.
 
-7. Not checked
+7. CI
+=====
+
+After the release run had ended, a fresh clone of commit b589c60 in the project's folder ran
+the test command of the README (``.ci/run``) with nothing else running on the machine, and
+passed in 14 minutes 25 seconds (865 s), the lock check among its items. Only the records and
+documents differ from commit 255c27d.
+
+8. Not checked
 ==============
 
 The lock check was not applicable in this run (section 2). The antenna check has no rules in

@@ -120,7 +120,8 @@ The known weaknesses are the following.
 
 ## Building and testing
 
-The test command, which CI runs, is
+The test command, which CI runs, is the following; a fresh clone ran it in
+14 minutes 25 seconds on an otherwise idle machine (run r24).
 
     make -j3 --output-sync=target test
 
@@ -134,7 +135,9 @@ GDS and runs the sign-off command and the project's own checks (scan shift,
 unknown outputs, SLVT share, clock-tree slew, and at 1,200 MHz the
 memory-port paths) on each, in two lanes side by side: the base and then the
 ECO revision on cores 0 to 6, and `csb_port-1200` on cores 7 to 14, each
-sign-off run with 7 jobs (BASE_CPUS, GRADE_CPUS and SIGNOFF_JOBS set them). `make signoff-base`, `make signoff-eco` and `make
+sign-off run with 7 jobs (BASE_CPUS, GRADE_CPUS and SIGNOFF_JOBS set them);
+from a fresh clone it took 2 hours 58 minutes and at most 38.0 GB of memory
+(run r24). `make signoff-base`, `make signoff-eco` and `make
 signoff-1200` run one revision. `make eco` builds the ECO revision on the
 base's routed database, `make grade-final` lays out `csb_port-1200`, `make
 views`, `make eco-views` and `make views-1200` write the hand-off views (GDS,
