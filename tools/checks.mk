@@ -33,7 +33,7 @@ CHECK_LAYOUT_DEPS = $(if $(filter $(FLOW_DIR)/3_detail.def,$(CHECK_DEF)),$(FLOW_
 .PHONY: checks scan-check xcheck xcheck-rtl xcheck-netlist slvt-check clock-slew-check \
         clock-slew-figures FORCE
 
-checks: scan-check xcheck slvt-check clock-slew-check
+checks: scan-check xcheck slvt-check clock-slew-check frame-number-netlist
 
 # ----------------------------------------------------------------------------
 # Layout, netlist and cell models
@@ -197,3 +197,39 @@ clock-slew-check: clock-slew-figures scripts/clock_slew.tcl flow/settings.tcl fl
 	if [ -n "$$failed" ]; then echo "clock slew: FAIL in$$failed, logs in $(CHECK_LOGS)"; exit 1; fi
 
 FORCE:
+
+# ----------------------------------------------------------------------------
+# Frame numbers across a link reset
+# ----------------------------------------------------------------------------
+
+FRAME_NUMBER_BENCH  = tb/csb_ref_pkg.sv tb/csb_axi_mem.sv tb/csb_cam_driver.sv \
+                      tb/csb_link_sink.sv tb/csb_link_source.sv tb/csb_frame_number_tb.sv
+FRAME_NUMBER_CASES  = free full
+FRAME_NUMBER_PERIOD = 0.938
+
+.PHONY: frame-number-rtl frame-number-netlist
+
+# Both cases run from one file list, and each passes when its log ends with
+# BENCH PASS. The arguments are the level, the design files and the
+# simulator options.
+define frame_number_runs
+	@mkdir -p $(CHECK_LOGS)
+	printf '%s\n' $(2) $(FRAME_NUMBER_BENCH) > $(CHECKS_DIR)/frame_number_$(1).f
+	@failed=""; \
+	for case in $(FRAME_NUMBER_CASES); do \
+	  log=$(CHECK_LOGS)/frame_number_$(1)_$$case.log; \
+	  start=$$(date +%s); \
+	  $(CHECK_SIM) -f $(CHECKS_DIR)/frame_number_$(1).f --top csb_frame_number_tb $(3) \
+	    +case=$$case +period_ns=$(FRAME_NUMBER_PERIOD) > $$log 2>&1; \
+	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then verdict=pass; else verdict=FAIL; failed="$$failed $$case"; fi; \
+	  summary=$$(grep -h 'link resets' $$log | sed 's/^frame number: case [a-z]*, //'); \
+	  echo "frame number $(1) $$case: $$verdict in $$(( $$(date +%s) - start )) s, $${summary:-no summary}"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "frame number $(1): FAIL in$$failed, logs in $(CHECK_LOGS)"; exit 1; fi
+endef
+
+frame-number-rtl: $(CHECK_RTL) $(RTL_MODELS) $(FRAME_NUMBER_BENCH)
+	$(call frame_number_runs,rtl,$(CHECK_RTL) $(RTL_MODELS),)
+
+frame-number-netlist: $(CELL_MODELS) $(CHECK_NETLIST) $(MACRO_MODELS) $(FRAME_NUMBER_BENCH)
+	$(call frame_number_runs,netlist,$(CELL_MODELS) $(MACRO_MODELS) $(CHECK_NETLIST),-nospecify)
