@@ -46,6 +46,7 @@ r23  40089fe  whole sign-off, ECO       +44.3     0       +10.2  0         0    
 r24  255c27d  release run, base, PASS   +47.2     0       +10.2  0         0    12,871 um2
 r24  255c27d  release run, ECO, PASS    +44.3     0       +10.2  0         0    12,977 um2
 r24  255c27d  release run, 1200, PASS   +10.0     0       +8.4   0         0    13,067 um2
+r25  0af5067  frame-number test         --        --      --     --        --   --
 ===  =======  ========================  ========  ======  =====  ========  ===  ==========
 
 Hold is the worst over both modes; in r04 and r05 it is in shift mode, and
@@ -70,4 +71,6 @@ tries the 1,200 MHz revision's skew bound on the base and the ECO revision, whos
 timing then misses by 0.6 ps in the ECO revision, which its WNS gives (+0.3 ps in the base). Run r23
 signs off the base and the ECO revision in whole runs with the 58 ps bound that commit 40089fe
 sets for the base, and run r24 is the release run of release 1.2, all three revisions from one
-``make signoff`` of a fresh clone.
+``make signoff`` of a fresh clone. Run r25 runs the directed frame-number test on the frozen
+and the patched RTL and on the release 1.2 base and 1,200 MHz routed netlists, before the
+frame-number ECO.
