@@ -7,9 +7,15 @@ CONFIG  := signoff/csb_port.toml
 SIGNOFF := signoff
 OUT     := build/signoff
 
+# The frame-number ECO's database is the delivered base, and the 1,200 MHz
+# revision's make names its own folder instead
+FIX_DIR       := build/frame_fix
+DELIVERED_DIR ?= $(FIX_DIR)
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
+include eco/frame_number.mk
 include eco/eco.mk
 include flow/grade1200/grade.mk
 include tools/checks.mk
@@ -28,13 +34,13 @@ all: detail_place
 # the 1,200 MHz revision's flow to placement, floorplan check and early sign-off.
 test ci: verify flow-check equivalence-placed early early-eco grade-check grade-early
 
-verify:
+verify: $(PATCHED_RTL_FILES)
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(OUT)/verify
 
-bench:
+bench: $(PATCHED_RTL_FILES)
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(OUT)/bench
 
-mutants:
+mutants: $(PATCHED_RTL_FILES)
 	$(SIGNOFF) run $(CONFIG) --only mutants --out $(OUT)/mutants
 
 early: $(FLOW_DIR)/3_detail.odb
@@ -51,16 +57,19 @@ early-eco: $(FLOW_DIR)/3_detail.odb
 
 # Each revision gets the command's checks, then the project's own on the same
 # layout: the scan shift through every chain, the four-state run on RTL and
-# netlist, the SLVT share and the slew at every clock-tree pin. The ECO
-# revision is built on the base's routed database, and the 1,200 MHz revision
-# is laid out on its own and also gets its memory-port path report. Each part
-# runs even when another fails, and any failure fails the target.
+# netlist, the SLVT share, the slew at every clock-tree pin and the
+# frame-number test on the routed netlist. The delivered base is the
+# frame-number ECO on the release's routed base, the ECO revision is built on
+# the delivered base, and the 1,200 MHz revision is laid out on its own and
+# also gets its memory-port path report. Each part runs even when another
+# fails, and any failure fails the target.
 FINAL_CHECKS_DIR := build/checks/final
 ECO_CHECKS_DIR   := build/checks/eco
 
 # Two lanes run side by side, each on cores of its own with a fixed job
 # count: the base and then the ECO revision, and beside them the 1,200 MHz
-# revision. The netlists that both lanes read are built first.
+# revision. The netlists that both lanes read, the release's and the
+# reference, are built first.
 SIGNOFF_JOBS ?= 7
 BASE_CPUS    ?= 0-6
 GRADE_CPUS   ?= 7-14
@@ -72,7 +81,7 @@ LANE_MAKE     = $(LANE_PIN) $(MAKE) --no-print-directory LANE_CPUS=$(LANE_CPUS) 
 
 .PHONY: signoff-lanes signoff-lane-base signoff-lane-1200
 
-signoff: grade-rtl
+signoff: reference
 	$(MAKE) --no-print-directory -j2 -k signoff-lanes
 
 signoff-lanes: signoff-lane-base signoff-lane-1200
@@ -87,7 +96,7 @@ signoff-lane-1200:
 	$(MAKE) --no-print-directory signoff-1200 LANE_CPUS=$(GRADE_CPUS)
 
 signoff-base:
-	@$(LANE_MAKE) $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+	@$(LANE_MAKE) $(FIX_DIR)/final.def $(FIX_DIR)/final.gds
 	@status=0; \
 	$(SIGNOFF_RUN) $(CONFIG) --out $(OUT)/csb_port || status=1; \
 	$(LANE_MAKE) final-checks || status=1; \
@@ -100,13 +109,13 @@ signoff-eco:
 	$(LANE_MAKE) eco-checks || status=1; \
 	exit $$status
 
-final-checks: $(FLOW_DIR)/final.def
-	$(MAKE) --no-print-directory checks CHECK_DEF=$(FLOW_DIR)/final.def CHECKS_DIR=$(FINAL_CHECKS_DIR) \
-	  CHECK_PERIOD_PS=938 CHECK_BUDGET_PS=420
+final-checks: $(FIX_DIR)/final.def $(PATCHED_RTL_FILES)
+	$(MAKE) --no-print-directory checks CHECK_DEF=$(FIX_DIR)/final.def CHECKS_DIR=$(FINAL_CHECKS_DIR) \
+	  CHECK_RTL="$(PATCHED_RTL_FILES)" CHECK_PERIOD_PS=938 CHECK_BUDGET_PS=420
 
-eco-checks: $(ECO_DIR)/final.def
+eco-checks: $(ECO_DIR)/final.def $(PATCHED_RTL_FILES)
 	$(MAKE) --no-print-directory checks CHECK_DEF=$(ECO_DIR)/final.def CHECKS_DIR=$(ECO_CHECKS_DIR) \
-	  CHECK_PERIOD_PS=938 CHECK_BUDGET_PS=$(ECO_BUDGET)
+	  CHECK_RTL="$(PATCHED_RTL_FILES)" CHECK_PERIOD_PS=938 CHECK_BUDGET_PS=$(ECO_BUDGET)
 
 clean:
 	rm -rf build/*/
@@ -122,11 +131,11 @@ PICTURE_RUN ?= $(shell git rev-parse --short HEAD)
 PICTURE_CMD  = $(GDS_PYTHON) scripts/dataflow_picture.py --lef $(GDS_LEFS)
 
 .PHONY: pictures
-pictures: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(ECO_DIR)/final.def $(ECO_DIR)/final.v
+pictures: $(FIX_DIR)/final.def $(FIX_DIR)/final.v $(ECO_DIR)/final.def $(ECO_DIR)/final.v
 	@mkdir -p $(PICTURE_DIR)
-	$(PICTURE_CMD) --def $(FLOW_DIR)/final.def --netlist $(FLOW_DIR)/final.v --width 600 \
+	$(PICTURE_CMD) --def $(FIX_DIR)/final.def --netlist $(FIX_DIR)/final.v --width 600 \
 	  --title "csb_port base, $(PICTURE_RUN)" --out $(PICTURE_DIR)/base.png
 	$(PICTURE_CMD) --def $(ECO_DIR)/final.def --netlist $(ECO_DIR)/final.v --width 600 \
 	  --title "csb_port ECO, $(PICTURE_RUN)" --out $(PICTURE_DIR)/eco.png
-	$(PICTURE_CMD) --def $(FLOW_DIR)/final.def --netlist $(FLOW_DIR)/final.v --width 260 \
+	$(PICTURE_CMD) --def $(FIX_DIR)/final.def --netlist $(FIX_DIR)/final.v --width 260 \
 	  --title "base, $(PICTURE_RUN)" --out $(PICTURE_DIR)/base_small.png

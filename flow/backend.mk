@@ -85,8 +85,10 @@ gds:    $(FLOW_DIR)/final.gds
 
 # The functional constraints, abstract and parasitics in one session, the
 # shift constraints in another, then a timing model for each corner in a
-# session of its own. The base revision hands off its own memory-port budget.
-VIEW_SOURCE ?= $(FLOW_DIR)
+# session of its own. The base revision hands off its own memory-port budget,
+# from the delivered database.
+DELIVERED_DIR ?= $(FLOW_DIR)
+VIEW_SOURCE   ?= $(DELIVERED_DIR)
 VIEW_DIR    ?= $(VIEW_SOURCE)/views
 VIEW_BUDGET ?= 420
 VIEW_ENV     = $(FLOW_ENV) FLOW_RESULTS=$(VIEW_SOURCE) VIEW_DIR=$(VIEW_DIR) AXI_DELAY_PS=$(VIEW_BUDGET)

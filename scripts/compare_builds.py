@@ -9,13 +9,20 @@ import struct
 import sys
 from pathlib import Path
 
-# Stage outputs of the base and of the ECO revision, by folder
+# Stage outputs of every revision, by folder: the release base and its
+# netlist, the reference netlist, the delivered base, the ECO revision and
+# the 1,200 MHz revision
+LAYOUT = ["1_floorplan.odb", "1_floorplan.def", "2_place.odb", "2_place.def",
+          "3_detail.odb", "3_detail.def", "4_cts.odb", "5_1_grt.odb", "5_route.odb",
+          "6_final.odb", "final.def", "final.v", "final.gds"]
+FINAL = ["6_final.odb", "final.def", "final.v", "final.gds"]
 STAGES = {
     "synth": ["csb_port.v"],
-    "flow": ["1_floorplan.odb", "1_floorplan.def", "2_place.odb", "2_place.def",
-             "3_detail.odb", "3_detail.def", "4_cts.odb", "5_1_grt.odb", "5_route.odb",
-             "6_final.odb", "final.def", "final.v", "final.gds"],
-    "eco": ["6_final.odb", "final.def", "final.v", "final.gds"],
+    "flow": LAYOUT,
+    "patched_synth": ["csb_port.v"],
+    "frame_fix": FINAL,
+    "eco": FINAL,
+    "grade1200": LAYOUT,
 }
 
 # GDS records whose payload is a time stamp: BGNLIB and BGNSTR
@@ -46,13 +53,26 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reference", type=Path, help="build folder of the release")
     parser.add_argument("build", type=Path, help="build folder to compare")
+    parser.add_argument("--folders", default="synth,flow,eco",
+                        help="comma-separated folders to compare (default: synth,flow,eco)")
+    parser.add_argument("--rename", action="append", default=[], metavar="OURS=THEIRS",
+                        help="folder name in the reference build, where it differs")
     args = parser.parse_args()
 
+    folders = [name for name in args.folders.split(",") if name]
+    unknown = [name for name in folders if name not in STAGES]
+    if unknown:
+        print(f"compare builds: FAIL unknown folders {', '.join(unknown)}")
+        return 1
+    renamed = dict(item.split("=", 1) for item in args.rename)
+
     differ = 0
-    for folder, names in STAGES.items():
-        for name in names:
+    total = 0
+    for folder in folders:
+        for name in STAGES[folder]:
+            total += 1
             ours = args.build / folder / name
-            theirs = args.reference / folder / name
+            theirs = args.reference / renamed.get(folder, folder) / name
             if not ours.is_file() or not theirs.is_file():
                 print(f"MISSING {folder}/{name}")
                 differ += 1
@@ -62,7 +82,6 @@ def main():
             print(f"{'same   ' if same else 'DIFFER '} {folder}/{name}{note}")
             differ += 0 if same else 1
 
-    total = sum(len(names) for names in STAGES.values())
     if differ:
         print(f"compare builds: FAIL {differ} of {total} stage outputs differ or are missing")
         return 1

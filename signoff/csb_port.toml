@@ -3,17 +3,19 @@
 # ----------------------------------------------------------------------------
 
 include = ["signoff/csb_port.limits.toml", "signoff/csb_port.common.toml"]
-design  = "design.json"
+design  = "design_patched.json"
 
 # Core period and memory-port delay that the constraints read, in ps
 [vars]
 core_period_ps = "938"
 axi_delay_ps   = "420"
 
+# The patched RTL's netlist is the reference, and the frame-number ECO's
+# database the layout
 [files]
-synth = "build/synth/csb_port.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/final.gds"
+synth = "build/patched_synth/csb_port.v"
+def   = "build/frame_fix/final.def"
+gds   = "build/frame_fix/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -28,3 +30,45 @@ vars = { CORE_PERIOD_PS = "$core_period_ps", AXI_DELAY_PS = "$axi_delay_ps" }
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 vars = { CORE_PERIOD_PS = "$core_period_ps" }
+
+# ----------------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------------
+
+# The frame-number test puts a link reset in each cycle from an FS offer to
+# its FIFO write, so that coverage and mutants see the patch's lines too
+[[extra_bench]]
+top      = "csb_frame_number_tb"
+files    = ["tb/csb_ref_pkg.sv", "tb/csb_axi_mem.sv", "tb/csb_cam_driver.sv",
+            "tb/csb_link_sink.sv", "tb/csb_link_source.sv", "tb/csb_frame_number_tb.sv"]
+plusargs = ["+case=free", "+case=full"]
+
+# ----------------------------------------------------------------------------
+# Frozen base
+# ----------------------------------------------------------------------------
+
+[frozen]
+start  = "build/flow/final.def"
+keep   = ["ports", "pins", "outline", "clock_tree", "placement"]
+except = [
+  "u_repacer.g_channel[0].u_channel.fs_unsent$_DFFE_PP_",
+  "u_repacer.g_channel[1].u_channel.fs_unsent$_DFFE_PP_",
+  "u_repacer.g_channel[2].u_channel.fs_unsent$_DFFE_PP_",
+  "u_repacer.g_channel[3].u_channel.fs_unsent$_DFFE_PP_",
+  "u_repacer.u_sender.item_fs_written[0]$_SDFF_PP0_",
+  "u_repacer.u_sender.item_fs_written[1]$_SDFF_PP0_",
+  "u_repacer.u_sender.item_fs_written[2]$_SDFF_PP0_",
+  "u_repacer.u_sender.item_fs_written[3]$_SDFF_PP0_",
+]
+reason = "the frame-number ECO adds four channel flags and four FS-write reports, each a new sink on an existing clk_core leaf; it replaces no cell of the base, whose cells keep their places"
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+
+# Instances added, resized, moved or removed, as a share of the release base's
+# placed cells
+[[goal]]
+figure = "fix_change_pct"
+value  = "100.0 * (cells_added + cells_resized + cells_moved + cells_removed) / (placed_cells - cells_added + cells_removed)"
+max    = 0.5

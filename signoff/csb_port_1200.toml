@@ -17,7 +17,7 @@ core_period_ps = "833"
 axi_delay_ps   = "515"
 
 [files]
-synth = "build/grade1200_synth/csb_port.v"
+synth = "build/patched_synth/csb_port.v"
 def   = "build/grade1200/final.def"
 gds   = "build/grade1200/final.gds"
 

@@ -8,7 +8,7 @@ include = [
   "signoff/csb_port.common.toml",
 ]
 name    = "csb_port-eco"
-design  = "design.json"
+design  = "design_patched.json"
 
 # Core period and memory-port delay that the constraints read, in ps; the
 # budget is in the ECO revision's limits file
@@ -17,7 +17,7 @@ core_period_ps = "938"
 axi_delay_ps   = "515"
 
 [files]
-synth = "build/synth/csb_port.v"
+synth = "build/patched_synth/csb_port.v"
 def   = "build/eco/final.def"
 gds   = "build/eco/final.gds"
 
@@ -36,11 +36,23 @@ sdc  = ["constraints/shift.sdc"]
 vars = { CORE_PERIOD_PS = "$core_period_ps" }
 
 # ----------------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------------
+
+# The frame-number test puts a link reset in each cycle from an FS offer to
+# its FIFO write, so that coverage and mutants see the patch's lines too
+[[extra_bench]]
+top      = "csb_frame_number_tb"
+files    = ["tb/csb_ref_pkg.sv", "tb/csb_axi_mem.sv", "tb/csb_cam_driver.sv",
+            "tb/csb_link_sink.sv", "tb/csb_link_source.sv", "tb/csb_frame_number_tb.sv"]
+plusargs = ["+case=free", "+case=full"]
+
+# ----------------------------------------------------------------------------
 # Frozen base
 # ----------------------------------------------------------------------------
 
 [frozen]
-start  = "build/flow/final.def"
+start  = "build/frame_fix/final.def"
 keep   = ["ports", "clock_tree", "logic", "placement", "pins", "outline"]
 except = ["m_axi_r*", "port_m_axi_r*"]
 reason = "the read-return pins move to the northern half of the east edge; the base names the buffer at each input pin and the hold delay cells behind it after the port (port_<port>, port_<port>_hold<k>), and of those only the read-return ports' buffers follow their pins and their hold cells are removed"

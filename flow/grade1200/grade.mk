@@ -11,45 +11,26 @@ GRADE_PERIOD_PS  := 833
 GRADE_BUDGET_PS  := 515
 GRADE_CHECKS_DIR := build/checks/grade1200
 
-# The released RTL with the revision's patches, in a copy that only this
-# revision builds, and its netlist, synthesized as the release's
-RELEASED_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-GRADE_PATCHES    := $(sort $(wildcard rtl_1200/*.patch))
-GRADE_RTL_DIR    := build/grade1200_rtl
-GRADE_RTL_FILES  := $(patsubst rtl/%,$(GRADE_RTL_DIR)/rtl/%,$(RELEASED_RTL))
-GRADE_SYNTH_DIR  := build/grade1200_synth
-
+# The patched RTL and the reference netlist, which every revision shares
 GRADE_MAKE        = $(MAKE) --no-print-directory FLOW_DIR=$(GRADE_DIR) FLOW_REVISION=flow/grade1200 \
                     FLOW_PERIOD_PS=$(GRADE_PERIOD_PS) AXI_DELAY_PS=$(GRADE_BUDGET_PS) \
-                    SYNTH_DIR=$(GRADE_SYNTH_DIR) RTL_FILES="$(GRADE_RTL_FILES)" \
-                    SYNTH_LIKE=build/synth/csb_port.choices FLOW_NETLIST=$(GRADE_SYNTH_DIR)/csb_port.v
+                    SYNTH_DIR=$(PATCHED_SYNTH_DIR) RTL_FILES="$(PATCHED_RTL_FILES)" \
+                    SYNTH_LIKE=build/synth/csb_port.choices FLOW_NETLIST=$(REFERENCE_NETLIST) \
+                    DELIVERED_DIR=$(GRADE_DIR)
 
 # ----------------------------------------------------------------------------
 # RTL
 # ----------------------------------------------------------------------------
 
-$(GRADE_RTL_DIR)/rtl.stamp: FORCE
-	@mkdir -p $(@D)
-	@new=$@.$$$$.new; \
-	sha256sum $(RELEASED_RTL) $(GRADE_PATCHES) > $$new; \
-	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stamp $@ changed"; fi
-
-$(GRADE_RTL_FILES) &: $(GRADE_RTL_DIR)/rtl.stamp
-	rm -rf $(GRADE_RTL_DIR)/rtl
-	mkdir -p $(GRADE_RTL_DIR)/rtl
-	cp $(RELEASED_RTL) $(GRADE_RTL_DIR)/rtl/
-	for patch in $(GRADE_PATCHES); do patch -s -d $(GRADE_RTL_DIR) -p1 < $$patch || exit 1; done
-
-# The release's netlist comes first, since its choices guide the revision's
 .PHONY: grade-rtl grade-synth grade-equivalence
-grade-rtl: $(GRADE_RTL_FILES) $(SYNTH_NETLIST)
+grade-rtl: $(PATCHED_RTL_FILES) $(SYNTH_NETLIST)
 
 grade-synth: grade-rtl
 	$(GRADE_MAKE) synth
 
 # The revision's netlist proved equal to its own RTL
 grade-equivalence: grade-synth
-	$(GRADE_MAKE) equivalence EQUIV_DIR=build/eqcheck/grade1200_synth
+	$(GRADE_MAKE) equivalence EQUIV_DIR=build/eqcheck/reference
 
 .PHONY: grade-place grade-detail grade-route grade-final grade-check grade-early grade-picture \
         grade-checks grade-port-paths signoff-1200 views-1200 views-1200-load pictures-1200
@@ -99,7 +80,7 @@ signoff-1200: grade-rtl
 grade-checks: grade-final
 	@status=0; \
 	$(MAKE) --no-print-directory checks CHECK_DEF=$(GRADE_DIR)/final.def CHECKS_DIR=$(GRADE_CHECKS_DIR) \
-	  CHECK_RTL="$(GRADE_RTL_FILES)" CHECK_PERIOD_PS=$(GRADE_PERIOD_PS) CHECK_BUDGET_PS=$(GRADE_BUDGET_PS) \
+	  CHECK_RTL="$(PATCHED_RTL_FILES)" CHECK_PERIOD_PS=$(GRADE_PERIOD_PS) CHECK_BUDGET_PS=$(GRADE_BUDGET_PS) \
 	  || status=1; \
 	$(MAKE) --no-print-directory grade-port-paths || status=1; \
 	exit $$status
