@@ -15,11 +15,13 @@ each with a failing case and the runs that cover its fix.
 
 Rows G1 to G5 come from the review of the 1,200 MHz speed grade, which worked the grade's
 budgets through the plan and the release run's figures. Rows P1 to P5 come from two reviews
-of the RTL patch of that revision (rtl_1200/), each given the specification and the change
+of the RTL patch of that revision (now in eco/), each given the specification and the change
 alone: the first review showed P1 and P2 in the patch's first form, and the second, on the
 patch as it stands, found P3 and the behaviour that P4 and P5 record. Rows T1 to T5 come from
 a review of the clock-tree rebuild of release 1.2 (section 7.6 of the specification), given
-the requirements, the plan and the change alone.
+the requirements, the plan and the change alone. Rows F1 to F4 come from a review of the
+functional ECO of release 1.3 (section 7.11 of the specification), which worked it through
+the plan, the patch, the pin ECO script, the sign-off configurations and the make graph.
 
 +---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
 | Finding | Failing case                               | Severity | Fix or reason for none                     | Covering test or run           | Status |
@@ -184,17 +186,17 @@ the requirements, the plan and the change alone.
 |         | lists.                                     |          | netlist is the same byte for byte.         |                                |        |
 +---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
 | P4      | An FS written into the link FIFO and then  | low      | None in RTL: the core side cannot see      | second review's flush case;    | open   |
-|         | emptied by a link reset keeps its number,  |          | whether the beat left the FIFO, and        | reset_link                     |        |
-|         | so a reset that cuts such an FS leaves a   |          | closing it needs a report from the link    |                                |        |
-|         | gap, and two in a row leave two (FS 1, 2,  |          | side. The specification states the         |                                |        |
+|         | emptied by a link reset keeps its number,  |          | whether the beat left the FIFO, and        | reset_link; the frame-number   |        |
+|         | so a reset that cuts such an FS leaves a   |          | closing it needs a report from the link    | test requires the gap (runs    |        |
+|         | gap, and two in a row leave two (FS 1, 2,  |          | side. The specification states the         | r25, r26)                      |        |
 |         | 5). The testbench accepts one missing      |          | behaviour (section 5.6).                   |                                |        |
 |         | number after a reset.                      |          |                                            |                                |        |
 +---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
-| P5      | The frozen RTL of the base and ECO         | medium   | Not changed: the released revisions keep   | reset_link at 0.833 ns on the  | open   |
-|         | revisions takes the number at the FS       |          | their frozen RTL. The fix is the patch of  | released RTL (fails, run r16)  |        |
-|         | offer, so a link reset between the offer   |          | the 1,200 MHz revision, and the            |                                |        |
-|         | and the FIFO write leaves a gap at any     |          | Integration Notes state the behaviour of   |                                |        |
-|         | clock period. The testbench meets that     |          | the released revisions.                    |                                |        |
+| P5      | The frozen RTL of the base and ECO         | medium   | Release 1.3 adds the patch's logic to the  | frame-number test: fails on    | closed |
+|         | revisions takes the number at the FS       |          | routed base as a functional ECO            | the release 1.2 base (run      |        |
+|         | offer, so a link reset between the offer   |          | (specification section 7.11), and the ECO  | r25), passes on both release   |        |
+|         | and the FIFO write leaves a gap at any     |          | revision is built on it.                   | 1.3 routed netlists (run r26)  |        |
+|         | clock period. The testbench meets that     |          |                                            |                                |        |
 |         | window only at 0.833 ns.                   |          |                                            |                                |        |
 +---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
 | T1      | A clean build of the base and the ECO      | high     | None in the flow, since this job lays the  | sign-off of the base and the   | open   |
@@ -234,4 +236,34 @@ the requirements, the plan and the change alone.
 |         | out the ECO revision, the scan-shift mode  |          |                                            |                                |        |
 |         | of the slew check and what was still       |          |                                            |                                |        |
 |         | unchecked.                                 |          |                                            |                                |        |
++---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
+| F1      | The base and ECO configurations name the   | high     | Both configurations describe the patched   | equiv and rtl checks of both   | closed |
+|         | frozen RTL and the release synthesis. The  |          | RTL at 0.938 ns and name its synthesis,    | revisions, whole sign-off run  |        |
+|         | ECO'd netlist has eight registers that     |          | the reference netlist, built once before   | r26                            |        |
+|         | neither has and a new next-state function  |          | the lanes split. The release base is still |                                |        |
+|         | on the 64 frame-number bits, so the        |          | synthesized from the frozen RTL.           |                                |        |
+|         | equivalence and RTL checks fail on both    |          |                                            |                                |        |
+|         | revisions.                                 |          |                                            |                                |        |
++---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
+| F2      | The pin ECO's start, the ECO revision's    | high     | The frame-number ECO writes a folder of    | frame-number test on both      | closed |
+|         | frozen start and the base's sign-off,      |          | its own, and the pin ECO's start, the ECO  | routed netlists and the ECO    |        |
+|         | checks and views read the release base.    |          | revision's frozen start and the base's     | revision's frozen check and    |        |
+|         | The make would deliver release 1.2's ECO   |          | sign-off, checks, views and pictures read  | change goal against the new    |        |
+|         | revision without the fix, and with only    |          | it.                                        | base, run r26                  |        |
+|         | the start moved the change goal would      |          |                                            |                                |        |
+|         | count both ECOs.                           |          |                                            |                                |        |
++---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
+| F3      | The pin ECO's frozen table keeps the clock | medium   | The base's own frozen table keeps ports,   | frozen check and change goal   | closed |
+|         | tree, logic and placement. The functional  |          | pins, outline, the clock tree less the     | of the base, run r26           |        |
+|         | ECO adds eight clock sinks and logic, so   |          | eight named sinks, and placement, and not  |                                |        |
+|         | clock_tree and logic fail.                 |          | logic. A goal bounds added, resized, moved |                                |        |
+|         |                                            |          | and removed cells at 0.5%. The ECO         |                                |        |
+|         |                                            |          | replaces no cell, so placement needs no    |                                |        |
+|         |                                            |          | exception.                                 |                                |        |
++---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
+| F4      | A fresh synthesis of the patched RTL maps  | medium   | The ECO script writes the patch's own      | change report of the ECO, 138  | closed |
+|         | untouched logic differently (run r16), so  |          | logic from the base's registers by name.   | cells added and none resized,  |        |
+|         | a port of the netlist difference would     |          | The reference netlist serves the proof and | moved or removed, run r26      |        |
+|         | change some 200 cells or more, beyond 0.5% |          | the new registers' names only.             |                                |        |
+|         | of 77,876.                                 |          |                                            |                                |        |
 +---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+

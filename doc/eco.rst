@@ -2,25 +2,80 @@
 Camera Speed-Bridge Port ECO Revision Note
 ==========================================
 
------------
-1. Revision
------------
+------------
+1. Revisions
+------------
 
-The ECO revision follows the memory subsystem's revised floorplan. Its 265 read-return pins
-(``m_axi_rid``, ``m_axi_rdata``, ``m_axi_rresp``, ``m_axi_rlast``, ``m_axi_rvalid`` and
-``m_axi_rready``) stand in the northern half of the east edge, between the write-channel pins.
-Its memory-port budget is 515 ps on every input and output. The RTL, the netlist's logic, the
-macros, the clock tree and every other pin are those of the base revision. The method is given
-in the Camera Speed-Bridge Port Specification, section 7.8.
+Release 1.3 delivers two databases built by ECO scripts on routed layouts. The base revision
+is the release 1.2 routed base with the frame-number fix added as a functional ECO, so that a
+link reset between an FS offer and its FIFO write gives the frame number back (Camera
+Speed-Bridge Port Specification, sections 5.6 and 7.11). The ECO revision follows the memory
+subsystem's revised floorplan on that base. Its 265 read-return pins (``m_axi_rid``,
+``m_axi_rdata``, ``m_axi_rresp``, ``m_axi_rlast``, ``m_axi_rvalid`` and ``m_axi_rready``) stand
+in the northern half of the east edge, between the write-channel pins, and its memory-port
+budget is 515 ps on every input and output. Its RTL, netlist logic, macros, clock tree and
+every other pin are those of the base revision. The method is given in the specification,
+section 7.8.
 
-``make eco`` builds the revision from the base's routed database, and ``make signoff-eco``
-signs it off with its own configuration. Release 1.2 lays the base out again from the clock
-tree on (Integration Notes, section 11.1), and the unchanged ECO script runs on that base.
-All figures in this note come from the sign-off run r23 of release 1.2, unless another run is
-named.
+``make frame-fix`` builds the delivered base from the release base's routed database, ``make
+eco`` builds the ECO revision from the delivered base, and ``make signoff-base`` and ``make
+signoff-eco`` sign them off with their own configurations. All figures in this note come from
+the sign-off run r26 of release 1.3, unless another run is named.
+
+--------------------
+2. Frame-number ECO
+--------------------
+
+The functional ECO adds the patch's own logic to the release base, built from the base's
+registers by name. The change, as the sign-off command's frozen check counts it, is given in
+the following table.
+
+=============================  ======
+Cells                          Count
+=============================  ======
+Release base, placed           77,876
+Added                          138
+Resized                        0
+Moved                          0
+Removed                        0
+Changed share                  0.18%
+Nets routed again              422
+=============================  ======
+
+The 138 added cells are 8 scan flip-flops (``fs_unsent`` of each channel and
+``item_fs_written[0]`` to ``[3]`` of the sender, named as in the reference netlist), 64 AO22
+selects in front of the frame-number registers, 55 gates of the select terms, the flags'
+next-state logic and the sender's FS decode, and 11 inverters (4 select complements and 7
+register copies that the base lacked). The goal of at most 0.5% counts added, resized, moved
+and removed cells against the release base's placed cells. No cell of the base moved or
+changed, so the frozen check's placement, ports, pins and outline items have no change, and
+its clock-tree item only the eight new sinks, which the configuration names. No clock buffer
+or clock gate was added, removed, moved or resized.
+
+Each new register joins the leaf of the nearest register of the ungated core tree
+(``clknet_leaf_333``, ``336`` and ``337``) and a core scan chain where the detour through it is
+shortest. Chains 5 and 8 gained one register each, and chains 7 and 9 three each, so chains 5,
+7, 8, 9 and 14 now invert.
+
+The worst slack of the base before and after the change is given in the following table, in
+ps. The flow's figures are the script's own on its extraction; the sign-off figures are the
+command's.
+
+==============================  ======================  ======================
+Figure                          Release base (r24)      Delivered base (r26)
+==============================  ======================  ======================
+Setup at SS, sign-off           +47.2 (reset crossing)  +39.8 (FS-write report)
+Hold at FF, sign-off            +10.2                   +10.2
+Re-pacer channel registers, SS  +178.1 (flow)           +19.0 (flow), +39.8
+Re-pacer channel registers, FF  +35.8 (flow)            +36.0 (flow)
+==============================  ======================  ======================
+
+The worst setup path of the delivered base runs from ``u_repacer.rst_q`` through the sender's
+next-state logic into the new FS-write report ``item_fs_written[1]``, since the report reads
+that next state in its last gate. Every other path of the base keeps its release slack.
 
 -------
-2. Pins
+3. Pins
 -------
 
 The moved pins are on M4 of the east edge. Their positions in each revision, read from the
@@ -40,34 +95,34 @@ order of their registers' height. Ten of them (``m_axi_rid``, ``m_axi_rvalid``,
 span of ``clk_core`` and ``rst_core_n`` but clear of both pins. Every other pin is where the
 base has it.
 
------------------
-3. Instance delta
------------------
+-------------------------
+4. Pin ECO instance delta
+-------------------------
 
-The change to the base, as the sign-off command's frozen check counts it, is given in the
-following table. A cell that was resized and moved counts in both rows.
+The pin ECO's change to the delivered base, as the sign-off command's frozen check counts it,
+is given in the following table. A cell that was resized and moved counts in both rows.
 
 ===============================  ======
 Cells                            Count
 ===============================  ======
-Base, placed                     77,876
-Added                            1,851
-Resized                          121
-Moved                            144
-Removed                          263
-Added, resized, moved            2.72%
-Added, resized, moved, removed   3.05%
+Delivered base, placed           78,014
+Added                            1,873
+Resized                          122
+Moved                            143
+Removed                          264
+Added, resized, moved            2.74%
+Added, resized, moved, removed   3.08%
 ===============================  ======
 
-The goal of at most 3% counts added, resized and moved cells, and 2.72% is measured against it.
-The added cells are buffers on the new long wires and hold cells. The moved cells are the
-port buffers of the read-return inputs, which follow their pins. The removed cells are the 145
-hold cells behind those buffers, which the script takes out, and 118 cells that the later
-repair removed. No clock buffer or clock gate changed,
-the base's split clock gates and their nets among them, and no flip-flop was added. On run
-r21's base, whose tree had no skew bound, the same script changed 1.41% of 76,010 cells, and
-in release 1.1 1.71% of 82,149; the split of the added cells between wire and hold buffers was
-not counted in either run.
+The goal of at most 3% counts added, resized and moved cells, and 2.74% is measured against it,
+with the frozen table's start moved to the delivered base so that it counts the pin move
+alone. The added cells are buffers on the new long wires and hold cells. The moved cells are
+the port buffers of the read-return inputs, which follow their pins. The removed cells are the
+145 hold cells behind those buffers, which the script takes out, and 119 cells that the later
+repair removed. No clock buffer or clock gate changed, the base's split clock gates and their
+nets among them, and no flip-flop was added. On release 1.2's base the same script changed
+2.72% of 77,876 cells (run r23), on run r21's unbounded tree 1.41% of 76,010, and in release
+1.1 1.71% of 82,149.
 
 The base names each input pin's buffer ``port_<port>`` and the hold cells behind it
 ``port_<port>_hold<k>``. The frozen check holds ports, clock tree, logic, placement, pins and
@@ -87,7 +142,7 @@ listed      every excepted name matches a change
 ==========  =======================================================
 
 ---------------------
-4. Memory-port timing
+5. Memory-port timing
 ---------------------
 
 The memory-port paths at SS, on the sign-off command's extracted parasitics of each revision
@@ -96,17 +151,23 @@ The memory-port paths at SS, on the sign-off command's extracted parasitics of e
 ===============  ============  ============  ============
 Paths            Base, 420 ps  Base, 515 ps  ECO, 515 ps
 ===============  ============  ============  ============
-WREADY fan-out   +208.7 ps     +113.7 ps     +110.8 ps
-AWREADY fan-out  +176.9 ps     +81.9 ps      +72.6 ps
-ARREADY fan-out  +164.1 ps     +69.1 ps      +62.5 ps
-Other inputs     +217.8 ps     +122.8 ps     +77.9 ps
-Outputs          +256.4 ps     +161.4 ps     +123.8 ps
+WREADY fan-out   +202.7 ps     +107.7 ps     +103.1 ps
+AWREADY fan-out  +171.4 ps     +76.4 ps      +64.6 ps
+ARREADY fan-out  +157.7 ps     +62.7 ps      +55.3 ps
+Other inputs     +211.4 ps     +116.4 ps     +67.6 ps
+Outputs          +262.3 ps     +167.3 ps     +133.8 ps
 ===============  ============  ============  ============
 
-The worst memory-port slack of the ECO revision is +62.9 ps as the sign-off command reads it,
-on the ARREADY fan-out to ``u_spill.u_reader.m_axi_arlen[2]``. ``scripts/port_paths.tcl``,
-which loads the slow corner alone, reads the class 0.4 ps worse. The revision's worst setup path is the ``rst_core_n``
-reset crossing, +44.3 ps. The base has +69.1 ps on the same class at 515 ps, so the ECO keeps
-most of the base's margin; the other inputs, the moved read-return pins among them, keep +77.9 ps
-against the base's +122.8 ps. Hold is met at every corner in both revisions, +10.2 ps at FF. Figures that
-rest on the typical-only SRAM views are estimates.
+The worst memory-port slack of the ECO revision is +63.1 ps as the sign-off command reads it,
+on the ARREADY fan-out to ``u_spill.u_reader.m_axi_arlen[2]``, against +62.9 ps in release 1.2.
+The port budgets count from the register whose clock arrives nearest the tree's mean, and the
+eight new sinks moved that choice. The sign-off command, which weighs all three corners, now
+takes a capture unit's register (``u_cap0.g_entry[2].g_lane[2].lane_word[4]``) in place of
+release 1.2's ``u_line_store.write_row[2]``, and the script, which loads the slow corner
+alone, makes its own choice. The script reads the ARREADY class 7.8 ps worse than the
+command, where the two agreed within 0.4 ps in release 1.2, and against release 1.2 it reads
+every input class of the base about 6 ps worse and its outputs as much better, with no path
+of those classes changed. The
+revision's worst setup path is the ``rst_core_n`` reset crossing, +44.7 ps. Hold is met at
+every corner in both revisions, +10.2 ps at FF. Figures that rest on the typical-only SRAM
+views are estimates.

@@ -280,11 +280,12 @@ A packet is cut only by a reset. The receiver must take every ``link_tx_sot`` as
 a packet and discard any packet that a start mark ends early.
 
 Frame numbers count up by one for each frame of a channel whose FS is sent, from 1 and
-wrapping from 0xFFFF to 1. After a link reset the next FS of a channel skips a number when
-the reset emptied that number's FS from the link FIFO before the link read it. In the base and
-ECO revisions it also skips a number that the reset took from a frame whose FS had not yet
-been written into the FIFO, and ``csb_port-1200`` gives that number back (Camera Speed-Bridge
-Port Specification, section 5.6).
+wrapping from 0xFFFF to 1. After a link reset the next FS of a channel skips a number only
+when the reset emptied that number's FS from the link FIFO before the link read it, and then
+it skips exactly one. A frame whose FS was offered but not yet written into the FIFO gives
+its number back, and the channel's next FS carries it. All three revisions of release 1.3
+behave so. In release 1.2 the base and ECO revisions also skipped the number of such a frame
+(Camera Speed-Bridge Port Specification, section 5.6).
 
 4.3 Configuration response
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

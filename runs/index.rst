@@ -47,6 +47,8 @@ r24  255c27d  release run, base, PASS   +47.2     0       +10.2  0         0    
 r24  255c27d  release run, ECO, PASS    +44.3     0       +10.2  0         0    12,977 um2
 r24  255c27d  release run, 1200, PASS   +10.0     0       +8.4   0         0    13,067 um2
 r25  0af5067  frame-number test         --        --      --     --        --   --
+r26  e89df88  whole sign-off, base      +39.8     0       +10.2  0         0    12,890 um2
+r26  e89df88  whole sign-off, ECO, PASS +44.7     0       +10.2  0         0    12,997 um2
 ===  =======  ========================  ========  ======  =====  ========  ===  ==========
 
 Hold is the worst over both modes; in r04 and r05 it is in shift mode, and
@@ -73,4 +75,5 @@ signs off the base and the ECO revision in whole runs with the 58 ps bound that 
 sets for the base, and run r24 is the release run of release 1.2, all three revisions from one
 ``make signoff`` of a fresh clone. Run r25 runs the directed frame-number test on the frozen
 and the patched RTL and on the release 1.2 base and 1,200 MHz routed netlists, before the
-frame-number ECO.
+frame-number ECO, and run r26 adds the ECO to the release base and signs off both databases
+of release 1.3 in the work build, the base's verdict open only on its new goal's record.

@@ -1,11 +1,12 @@
 name,figure,value
 csb_port,bench_capture_gbps,77.17
-csb_port,cell_area_um2,12871.4
+csb_port,cell_area_um2,12889.8
 csb_port,core_area_um2,72608.7
 csb_port,die_area_um2,75537.5
 csb_port,die_aspect,3.9068
 csb_port,excepted_endpoints,270
 csb_port,exceptions,11
+csb_port,fix_change_pct,0.177205
 csb_port,hold_slack_ns,0.010195
 csb_port,max_delays_ns,0.938
 csb_port,period_ns,0.938
