@@ -25,6 +25,18 @@ module csb_frame_number_tb;
   localparam longint FULL_FIRST = -4;
   localparam longint FULL_LAST  = 5;
 
+  // Reset edge E against the answer edge Q of a register read
+  localparam longint RESPONSE_FIRST = 2;
+  localparam longint RESPONSE_LAST  = 10;
+  localparam longint RESPONSE_LATE  = 52;
+
+  // Register read, in core edges
+  localparam longint ANSWER_LATENCY = 4;
+  localparam longint RESPONSE_ENTRY = 6;
+  localparam longint WAITED_ENTRY   = 10;
+  localparam longint READ_LEAD      = 23;
+  localparam logic [31:0] NAME0     = 32'h6373_6220;
+
   // Frames
   localparam int SHORT_WC   = 32;
   localparam int FILL_WC    = 1536;
@@ -248,6 +260,8 @@ module csb_frame_number_tb;
   bit          start_taken = 0;
   int          start_camera;
   longint      start_edge [4] = '{-1, -1, -1, -1};
+  bit          read_taken = 0;
+  longint      answer_edge = -1;
 
   function automatic void take_rx_word(input logic [31:0] word, input logic sot);
     if (sot) begin
@@ -259,6 +273,7 @@ module csb_frame_number_tb;
     if (rx_index == 2) begin
       rx_address = word[15:0];
       rx_low     = word[31:16];
+      if (rx_wc == 16'd2) read_taken = 1;
     end
     if (rx_index == 3 && rx_wc == 16'd6 && rx_address[7:0] == 8'(R_CMD) &&
         rx_address[15:8] >= 8'h21 && rx_address[15:8] <= 8'h24 && rx_low[5:0] == CMD_START) begin
@@ -316,6 +331,10 @@ module csb_frame_number_tb;
     end
   endfunction
 
+  // Beats of the latest configuration response read by the link
+  bit in_response    = 0;
+  int response_beats = 0;
+
   // Beats count as the sink counts them, with both resets high
   always @(posedge clk_link) begin
     link_edges++;
@@ -323,7 +342,15 @@ module csb_frame_number_tb;
       start_taken = 0;
       start_edge[start_camera] = core_edges + 5;
     end
+    if (read_taken) begin
+      read_taken  = 0;
+      answer_edge = core_edges + ANSWER_LATENCY;
+    end
     if (link_rx_valid && link_rx_ready && rst_link_n) take_rx_word(link_rx_data, link_rx_sot);
+    if (link_tx_valid && link_tx_ready && rst_link_n && rst_core_n) begin
+      if (link_tx_sot) in_response = link_tx_data[5:0] == DT_CFG;
+      if (in_response) response_beats++;
+    end
     if (link_tx_valid && link_tx_ready && link_tx_sot && rst_link_n && rst_core_n)
       take_tx_header(link_tx_data[31:0]);
   end
@@ -386,9 +413,12 @@ module csb_frame_number_tb;
   bit     active     [4] = '{0, 0, 0, 0};
   longint offer_edge [4] = '{NEVER, NEVER, NEVER, NEVER};
   longint entry_edge [4] = '{NEVER, NEVER, NEVER, NEVER};
-  int     given_back = 0;
-  int     skipped    = 0;
-  int     resets     = 0;
+  int     given_back     = 0;
+  int     skipped        = 0;
+  int     resets         = 0;
+  int     responses_read = 0;
+  longint answer_lead_min [4] = '{NEVER, NEVER, NEVER, NEVER};
+  longint answer_lead_max [4] = '{-1, -1, -1, -1};
 
   function automatic void plan_offer(input int c, input longint due, input longint entry);
     offer_edge[c] = due;
@@ -427,7 +457,8 @@ module csb_frame_number_tb;
   endfunction
 
   // Link reset sampled at the given core edge, held for the shortest length
-  task automatic link_reset(input longint reset_edge, input longint due, input int target);
+  task automatic link_reset(input longint reset_edge, input longint due, input int target,
+                            input string anchor = "D");
     longint core_from;
     longint link_from;
     realtime time_from;
@@ -442,8 +473,8 @@ module csb_frame_number_tb;
     rst_link_n = 1'b0;
     resets++;
     offset = reset_edge - due;
-    where = $sformatf("reset at D%s%0d (edge %0d, target channel %0d)", offset < 0 ? "-" : "+",
-                      offset < 0 ? -offset : offset, reset_edge, target);
+    where = $sformatf("reset at %s%s%0d (edge %0d, target channel %0d)", anchor,
+                      offset < 0 ? "-" : "+", offset < 0 ? -offset : offset, reset_edge, target);
     for (int c = 0; c < 4; c++) begin
       prefetched[c] = 0;
       if (active[c]) settle_number(c, reset_edge, where);
@@ -575,11 +606,12 @@ module csb_frame_number_tb;
   // ==========================================================================
 
   // The channel has taken and prefetched a frame some edges before its due edge
-  task automatic check_prefetched(input int c, input longint due);
-    to_core_edge(due - PREFETCH_MARGIN);
+  task automatic check_prefetched(input int c, input longint due,
+                                  input longint margin = PREFETCH_MARGIN);
+    to_core_edge(due - margin);
     if (!prefetched[c])
       miss($sformatf("bench: channel %0d, case %s, no frame prefetched %0d edges before due edge %0d",
-                     c, test_case, PREFETCH_MARGIN, due));
+                     c, test_case, margin, due));
     prefetched[c] = 0;
   endtask
 
@@ -673,18 +705,130 @@ module csb_frame_number_tb;
     stop(filler);
   endtask
 
+  // The read is queued at a link negedge between READ_LEAD and READ_LEAD - 4
+  // edges before the due edge. Its last word is then taken three link edges
+  // later, so the answer edge falls 0 to 5 edges before the FS offer.
+  task automatic read_before(input int c, input longint due, output longint answer);
+    if (core_edges >= due - READ_LEAD || rx_q.size() != 0 || link_rx_valid)
+      miss($sformatf("bench: channel %0d, link receive not free for the read before due edge %0d",
+                     c, due));
+    while (core_edges < due - READ_LEAD) @(negedge clk_link);
+    answer_edge    = -1;
+    response_beats = 0;
+    model::push_read(A_NAME0);
+    while (answer_edge < 0 && core_edges < due + FS_WINDOW) @(negedge clk_core);
+    answer = answer_edge;
+    if (answer < 0) begin
+      miss($sformatf("bench: channel %0d, read before due edge %0d not taken", c, due));
+      answer = core_edges;
+    end
+    else if (answer < due - 6 || answer > due)
+      miss($sformatf("bench: channel %0d, read answered at edge %0d, due edge %0d", c, answer, due));
+  endtask
+
+  // Beats that entered the FIFO by E + 2 can have reached the link, and only
+  // a whole response counts
+  task automatic check_response(input int c, input longint answer, input longint reset_edge);
+    int entered;
+    logic [15:0] address;
+    logic [31:0] value;
+    entered = int'(reset_edge + 2 - (answer + RESPONSE_ENTRY) + 1);
+    if (entered < 0) entered = 0;
+    if (entered > 3) entered = 3;
+    if (response_beats > entered)
+      miss($sformatf("channel %0d, case %s, reset at Q+%0d: %0d response beats on the link, at most %0d can have entered the FIFO",
+                     c, test_case, reset_edge - answer, response_beats, entered));
+    if (response_beats < 3) begin
+      if (resp_addr.size() != 0)
+        miss($sformatf("channel %0d, case %s, reset at Q+%0d: response with %0d beats read counted as whole",
+                       c, test_case, reset_edge - answer, response_beats));
+      resp_addr.delete();
+      resp_data.delete();
+      return;
+    end
+    if (resp_addr.size() != 1) begin
+      miss($sformatf("channel %0d, case %s, reset at Q+%0d: response read whole but %0d responses taken",
+                     c, test_case, reset_edge - answer, resp_addr.size()));
+      resp_addr.delete();
+      resp_data.delete();
+      return;
+    end
+    address = resp_addr.pop_front();
+    value   = resp_data.pop_front();
+    if (address != A_NAME0 || value != NAME0)
+      miss($sformatf("channel %0d, case %s, reset at Q+%0d: response %h = %h, expected %h = %h",
+                     c, test_case, reset_edge - answer, address, value, A_NAME0, NAME0));
+    responses_read++;
+  endtask
+
+  // A reset at D - 1 lets the scheduler take the FS at D + 1 and stops its
+  // write, so the sender's last packet is that FS when the read is answered
+  // one frame later. That FS then waits behind the response and enters the
+  // FIFO at Q + 10. Returns the due edge of the closing frame.
+  task automatic response_point(input int c, input longint first_due, input longint offset,
+                                output longint last_due);
+    longint due;
+    longint answer;
+
+    // Sender left on this channel's FS
+    due = first_due;
+    check_prefetched(c, due);
+    plan_offer(c, due, due + 3);
+    link_reset(due - 1, due, c);
+
+    // FS behind a response
+    due += FREE_FRAME_TIME;
+    check_prefetched(c, due, READ_LEAD + 8);
+    read_before(c, due, answer);
+    if (due - answer > answer_lead_max[c]) answer_lead_max[c] = due - answer;
+    if (due - answer < answer_lead_min[c]) answer_lead_min[c] = due - answer;
+    plan_offer(c, due, answer + WAITED_ENTRY);
+    link_reset(answer + offset, answer, c, "Q");
+    check_response(c, answer, answer + offset);
+
+    due += FREE_FRAME_TIME;
+    observe(c, due);
+    last_due = due;
+  endtask
+
+  // The closing point at Q + 52 comes after the link has read the response
+  // and the waiting FS, so that a whole response is checked as well
+  task automatic sweep_response(input int c);
+    longint due;
+    check_register(cam_addr(c, R_REGWEN));
+    core_cycles(100);
+    start(c);
+    due = start_edge[c] + FREE_FRAME_TIME;
+    observe(c, due);
+    for (longint offset = RESPONSE_FIRST; offset <= RESPONSE_LAST; offset++)
+      response_point(c, due + FREE_FRAME_TIME, offset, due);
+    response_point(c, due + FREE_FRAME_TIME, RESPONSE_LATE, due);
+    $display("frame number: case response, channel %0d, read answered at D-%0d to D-%0d, resets at Q+%0d to Q+%0d and Q+%0d, FS numbers:%s",
+             c, answer_lead_max[c], answer_lead_min[c], RESPONSE_FIRST, RESPONSE_LAST,
+             RESPONSE_LATE, numbers[c]);
+    active[c] = 0;
+  endtask
+
   // ==========================================================================
   // Cases
   // ==========================================================================
 
   localparam int FREE_FRAMES = int'(2 * (FREE_LAST - FREE_FIRST + 1) + 1);
   localparam int FULL_POINTS = int'(FULL_LAST - FULL_FIRST + 1);
+  localparam int RESPONSE_FRAMES = int'(3 * (RESPONSE_LAST - RESPONSE_FIRST + 2) + 1);
 
   task automatic run_free();
     for (int c = 0; c < 4; c++) setup_camera(c, FREE_FRAME_TIME);
     for (int c = 0; c < 4; c++) push_short_frames(c, FREE_FRAMES);
     wait_captured();
     for (int c = 0; c < 4; c++) sweep_free(c);
+  endtask
+
+  task automatic run_response();
+    for (int c = 0; c < 4; c++) setup_camera(c, FREE_FRAME_TIME);
+    for (int c = 0; c < 4; c++) push_short_frames(c, RESPONSE_FRAMES);
+    wait_captured();
+    for (int c = 0; c < 4; c++) sweep_response(c);
   endtask
 
   // Channel c is swept with channel c + 1 as filler. Each camera's ring holds
@@ -719,6 +863,8 @@ module csb_frame_number_tb;
   // ==========================================================================
 
   task automatic finish_run();
+    if (test_case == "response")
+      $display("frame number: case response, %0d responses read whole by the link", responses_read);
     $display("frame number: case %s, %0d link resets, %0d numbers given back, %0d flushed, %0d misses, %0d scoreboard failures",
              test_case, resets, given_back, skipped, misses, errors);
     if (misses == 0 && errors == 0 && reached_end) begin
@@ -737,9 +883,10 @@ module csb_frame_number_tb;
     #1;
     power_on();
     case (test_case)
-      "free":  run_free();
-      "full":  run_full();
-      default: miss($sformatf("bench: unknown case %s", test_case));
+      "free":     run_free();
+      "full":     run_full();
+      "response": run_response();
+      default:    miss($sformatf("bench: unknown case %s", test_case));
     endcase
     core_cycles(200);
     model::check_capture_outcomes("end");
