@@ -204,7 +204,7 @@ FORCE:
 
 FRAME_NUMBER_BENCH  = tb/csb_ref_pkg.sv tb/csb_axi_mem.sv tb/csb_cam_driver.sv \
                       tb/csb_link_sink.sv tb/csb_link_source.sv tb/csb_frame_number_tb.sv
-FRAME_NUMBER_CASES  = free full
+FRAME_NUMBER_CASES  = free full response
 FRAME_NUMBER_PERIOD = 0.938
 
 .PHONY: frame-number-rtl frame-number-netlist
