@@ -36,12 +36,13 @@ vars = { CORE_PERIOD_PS = "$core_period_ps" }
 # ----------------------------------------------------------------------------
 
 # The frame-number test puts a link reset in each cycle from an FS offer to
-# its FIFO write, so that coverage and mutants see the patch's lines too
+# its FIFO write, with the FIFO free, full and behind a configuration
+# response, so that coverage and mutants see the patch's lines too
 [[extra_bench]]
 top      = "csb_frame_number_tb"
 files    = ["tb/csb_ref_pkg.sv", "tb/csb_axi_mem.sv", "tb/csb_cam_driver.sv",
             "tb/csb_link_sink.sv", "tb/csb_link_source.sv", "tb/csb_frame_number_tb.sv"]
-plusargs = ["+case=free", "+case=full"]
+plusargs = ["+case=free", "+case=full", "+case=response"]
 
 # ----------------------------------------------------------------------------
 # Frozen base
