@@ -165,18 +165,19 @@ hold in ps).
 ==============  ==========  ==========  ==========  ==========  ==========  ==========
 Interface       Base, SS    Base, FF    ECO, SS     ECO, FF     1200, SS    1200, FF
 ==============  ==========  ==========  ==========  ==========  ==========  ==========
-Read return     +51.5       +13.6       +16.8       +8.5        +11.0       +9.8
+Read return     +51.5       +13.6       +19.1       +12.8       +11.0       +9.8
 Read address    +58.2       +19.7       +57.6       +19.7       +16.8       +22.2
-Write           +51.3       +16.7       +52.3       +17.6       +16.9       +21.3
+Write           +50.9       +16.7       +53.1       +19.1       +16.9       +21.3
 Cameras         +25.5       +9.8        +25.5       +9.8        +24.1       +14.2
-Link            +58.3       +18.2       +58.2       +18.1       +61.2       +20.4
-Resets          +58.6       +18.8       +59.3       +19.3       +64.2       +23.5
+Link            +58.3       +18.2       +58.3       +18.2       +61.2       +20.4
+Resets          +58.6       +18.8       +59.8       +19.6       +64.2       +23.5
 Test            +70.6       +19.1       +69.4       +18.0       +26.0       +22.1
 ==============  ==========  ==========  ==========  ==========  ==========  ==========
 
-The figures come from the views of the release 1.2 layouts (run r24), in functional mode;
+The figures come from the views of the release 1.3 databases of the base and the ECO revision
+(run r26) and of the release 1.2 layout of ``csb_port-1200`` (run r24), in functional mode;
 the loads in shift mode passed too. The camera inputs of the base and the ECO revision keep
-9.8 ps of hold through the fast model, and the ECO revision's read return 8.5 ps.
+9.8 ps of hold through the fast model, and the ECO revision's read return 12.8 ps.
 
 --------------------
 8. Power and IR drop
@@ -200,20 +201,24 @@ hold the drop from the chip's supply to those pins within the chip's limit less 
 9. Test
 -------
 
-The block has 16 scan chains, stitched by location, whose lengths are given in the following
-table. Every scan flip-flop inverts, so only chain 14, of odd length, delivers its input
-inverted at its output.
+The block has 16 scan chains, stitched by location, whose lengths in the base and the ECO
+revision are given in the following table. Every scan flip-flop inverts, so a chain of odd
+length delivers its input inverted at its output.
 
-========  ============  ======  ===================================
-Chains    Clock         Length  Ports
-========  ============  ======  ===================================
-0 to 13   ``clk_core``  1,262   ``scan_in[i]``, ``scan_out[i]``
-14        ``clk_core``  1,263   ``scan_in[14]``, ``scan_out[14]``
-15        ``clk_link``  450     ``scan_in[15]``, ``scan_out[15]``
-========  ============  ======  ===================================
+=============================  ============  ======  ===================================
+Chains                         Clock         Length  Ports
+=============================  ============  ======  ===================================
+0 to 4, 6 and 10 to 13         ``clk_core``  1,262   ``scan_in[i]``, ``scan_out[i]``
+5, 8 and 14                    ``clk_core``  1,263   ``scan_in[i]``, ``scan_out[i]``
+7 and 9                        ``clk_core``  1,265   ``scan_in[i]``, ``scan_out[i]``
+15                             ``clk_link``  450     ``scan_in[15]``, ``scan_out[15]``
+=============================  ============  ======  ===================================
 
-``csb_port-1200`` has 19,389 scan flip-flops, eight more than the released revisions, in the
-same 16 chains, stitched by location afresh: chains 0 to 14 of ``clk_core`` hold 1,262 or
+In release 1.2 chains 0 to 13 held 1,262 flip-flops and chain 14 1,263. The frame-number ECO
+of release 1.3 put its eight flip-flops into chains 5 and 8 (one each) and 7 and 9 (three
+each), so chains 5, 7, 8, 9 and 14 deliver their input inverted. The ECO revision has the
+base's chains. ``csb_port-1200`` has the same 19,389 scan flip-flops in 16 chains, stitched
+by location afresh: chains 0 to 14 of ``clk_core`` hold 1,262 or
 1,263 flip-flops each and chain 15 of ``clk_link`` 450, so the inversion of each chain follows
 its length as in the table. The scan-chain report of ``make signoff`` gives each
 chain's length.
@@ -226,9 +231,9 @@ chains, 0 wrong bits) is part of ``make signoff``.
 10. Hand-off views
 ------------------
 
-``make views`` writes the base revision's views, ``make eco-views`` those of the ECO revision
-and ``make views-1200`` those of ``csb_port-1200``, each from its routed database of the
-release run. The views are given in the
+``make views`` writes the base revision's views from the frame-number ECO's database, ``make
+eco-views`` those of the ECO revision and ``make views-1200`` those of ``csb_port-1200``,
+each from its routed database. The views are given in the
 following table.
 
 ======================  ===============================================================
@@ -248,8 +253,9 @@ Each timing model is written in a session of its own and without the driving cel
 block's constraints, so that the chip's own drivers count once. ``make views-load`` and
 ``make eco-views-load`` read the views as the chip would: the abstract and each model, one
 corner a session, with the block as a macro in a wrapper, the constraints of each mode moved
-onto the macro's clock pin, and the GDS with the kit's cells. On the release 1.2 layouts (run
-r24) every pin lay on its edge within its span, each model held 2,028 arcs (465 setup, 465
+onto the macro's clock pin, and the GDS with the kit's cells. On the release 1.3 databases
+(run r26) and the release 1.2 layout of ``csb_port-1200`` (run r24) every pin lay on its edge
+within its span, each model held 2,028 arcs (465 setup, 465
 hold and 1,090 clock-to-output), no pin but the ten constant outputs went unconstrained, and
 the GDS held the 20 SRAMs as black boxes and all 1,028 pin labels on their pins. Every slack
 in section 7 was positive through the models of all three revisions, at both corners in both
@@ -271,7 +277,54 @@ The views have the following limits.
 11. Release notes
 -----------------
 
-11.1 Release 1.2
+11.1 Release 1.3
+~~~~~~~~~~~~~~~~
+
+Release 1.3 gives the frame number back after a link reset in the base and ECO databases.
+In release 1.2 those revisions took a frame's number when its FS was offered to the sender,
+so a link reset between that offer and the FS beat's write into the link FIFO left a gap in
+the numbers that the emulator sees. Now a frame whose FS beat had not entered the FIFO gives
+its number back, and the channel's next FS carries it, as ``csb_port-1200`` has done since
+release 1.1 (specification section 5.6). A number is missing only where the reset emptied an
+FS from the FIFO before the link read it. No port, pin, budget or cycle count of any interface
+changes.
+
+The change is the RTL patch of ``csb_port-1200``, now the function of every revision, added
+to the routed base of release 1.2 as a functional ECO rather than a new layout (specification
+section 7.11). The revisions of the release are given in the following table.
+
+=================  ===================================================  =============
+Revision           Database                                             Changed cells
+=================  ===================================================  =============
+Base               release 1.2's routed base with the frame-number ECO  138, 0.18%
+ECO                the unchanged pin ECO on the new base                2.74%
+``csb_port-1200``  release 1.2's layout, unchanged                      none
+=================  ===================================================  =============
+
+What changed in the base's database is given in the following table, from the sign-off runs
+r24 (release 1.2) and r26 (release 1.3, work build).
+
+=================================  ===========  ===========
+Figure                             Release 1.2  Release 1.3
+=================================  ===========  ===========
+Placed cells                       77,876       78,014
+Scan flip-flops                    19,381       19,389
+Cell area                          12,871 um2   12,890 um2
+Setup at SS                        +47.2 ps     +39.8 ps
+Hold at FF                         +10.2 ps     +10.2 ps
+Port-register skew                 19.3 ps      19.3 ps
+Worst clock-tree slew at SS        41.9 ps      41.9 ps
+=================================  ===========  ===========
+
+The eight new flip-flops sit on existing ``clk_core`` leaves, so the trees, their latencies
+and the clock arrivals at the block's pins are those of release 1.2, and a chip balanced to
+the release 1.2 views needs no new balance. Scan chains 5 and 8 each hold one more flip-flop
+and chains 7 and 9 three more (section 9). The worst setup path of the base is now the new
+FS-write report in the re-pacer (+39.8 ps). The memory-port slack of each class is within
+about 6 ps of release 1.2's, because the register that the budgets count from moved with the
+new sinks (ECO note, section 5).
+
+11.2 Release 1.2
 ~~~~~~~~~~~~~~~~
 
 Release 1.2 rebuilds the clock trees of all three revisions, so that every pin of both trees
@@ -322,7 +375,7 @@ empty build folder (run r24): SIGNOFF PASS for ``csb_port``, ``csb_port-eco`` an
 since the clone lay outside the project's folder; the lock check of the same commit passed
 there.
 
-11.2 Release 1.1
+11.3 Release 1.1
 ~~~~~~~~~~~~~~~~
 
 Release 1.1 adds ``csb_port-1200`` for the 9,600 MT/s frame memory, at a core clock of
@@ -356,7 +409,7 @@ weaknesses, beside those of release 1.0 that it shares, are the following.
 - The camera inputs have 1.1 ps of hold at FF through the fast model, the least of any
   interface at the block's pins.
 
-11.3 Release 1.0
+11.4 Release 1.0
 ~~~~~~~~~~~~~~~~
 
 Release 1.0 is commit afae584, whose clean ``make signoff`` (run r13) signed off both

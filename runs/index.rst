@@ -48,7 +48,7 @@ r24  255c27d  release run, ECO, PASS    +44.3     0       +10.2  0         0    
 r24  255c27d  release run, 1200, PASS   +10.0     0       +8.4   0         0    13,067 um2
 r25  0af5067  frame-number test         --        --      --     --        --   --
 r26  e89df88  whole sign-off, base      +39.8     0       +10.2  0         0    12,890 um2
-r26  e89df88  whole sign-off, ECO, PASS +44.7     0       +10.2  0         0    12,997 um2
+r26  e89df88  sign-off, ECO, PASS       +44.7     0       +10.2  0         0    12,997 um2
 ===  =======  ========================  ========  ======  =====  ========  ===  ==========
 
 Hold is the worst over both modes; in r04 and r05 it is in shift mode, and

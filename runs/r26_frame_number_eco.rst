@@ -3,9 +3,9 @@
    r26_frame_number_eco.rst : frame-number ECO and sign-off of both databases
    ----------------------------------------------------------------------------
 
-==========================================================================
+===========================================================================
 Run r26, the frame-number ECO and the sign-off of the base and ECO revision
-==========================================================================
+===========================================================================
 
 1. What was run
 ===============
@@ -49,6 +49,8 @@ needed, so the margin is 5 ps, which only the new paths miss.
 3. Verdicts
 ===========
 
+The verdicts of the two whole runs were the following::
+
     SIGNOFF PASS csb_port-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF FAIL csb_port (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
         fail listed: 1 figures are not in runs/signoff.csv (--record writes them): fix_change_pct
@@ -56,8 +58,9 @@ needed, so the margin is 5 ps, which only the new paths miss.
 The base failed only its record check, because its new change goal had no recorded figure.
 ``signoff run signoff/csb_port.toml --only frozen,placement,goals --record`` then wrote that
 figure and the base's new cell area (12,889.8 um2) into runs/signoff.csv; that partial run's
-goals item could not judge the bench figure, which it does not measure. The equivalence check proved both routed netlists equal to the
-reference netlist and the RTL check to the patched RTL; the frozen check of the base passed
+goals item could not judge the bench figure, which it does not measure. The equivalence
+check proved both routed netlists equal to the reference netlist and the RTL check to the
+patched RTL; the frozen check of the base passed
 with its only exceptions the eight new clock sinks, and that of the ECO revision against the
 delivered base.
 
@@ -66,17 +69,17 @@ delivered base.
 
 The frozen checks counted the changes given in the following table.
 
-=========================  ==================  ===================
-Figure                     Frame-number ECO    Pin ECO
-=========================  ==================  ===================
-Start, placed cells        77,876              78,014
-Added                      138                 1,873
-Resized                    0                   122
-Moved                      0                   143
-Removed                    0                   264
-Nets routed again          422                 3,660
-Goal figure                0.18% (at most 0.5) 2.74% (at most 3)
-=========================  ==================  ===================
+=========================  ======================  ===================
+Figure                     Frame-number ECO        Pin ECO
+=========================  ======================  ===================
+Start, placed cells        77,876                  78,014
+Added                      138                     1,873
+Resized                    0                       122
+Moved                      0                       143
+Removed                    0                       264
+Nets routed again          422                     3,660
+Goal figure                0.18% (at most 0.5%)    2.74% (at most 3%)
+=========================  ======================  ===================
 
 The 138 cells are 8 scan flip-flops, 119 gates (64 frame-number selects, 55 of the select
 terms, flags and FS decode) and 11 inverters. The new registers sit on the leaves
@@ -152,22 +155,68 @@ Check               Base                                           ECO revision
 Scan shift          16 chains, 0 wrong bits                        16 chains, 0 wrong bits
 Four-state          RTL and netlist pass                           RTL and netlist pass
 SLVT share          0.00% of 78,014 cells                          0.00% of 79,623 cells
-Clock-tree slew     41.86, 36.54, 34.57 ps at SS, TT, FF, 0 over   41.98 ps at SS worst, 0 over
+Clock-tree slew     41.86, 36.54, 34.57 ps at SS, TT, FF, 0 over   41.98, 36.70, 34.72 ps at SS, TT, FF, 0 over
 Frame-number test   free and full pass (13 s and 17 s)             free and full pass (13 s and 21 s)
 ==================  =============================================  =============================================
 
 The same frame-number test fails on the release 1.2 base netlist (run r25).
 
-7. What was not run or is open
+7. The response case
+====================
+
+Both whole runs' mutant checks passed, but one survivor lay in the patch's own lines: the
+sender's TX_SHORT condition of the FS-write report stuck at 1. Such a design fires the report
+on any beat loaded while the scheduler's last packet was an FS, which at the ports means the
+beats of a configuration response sent while an FS waits, and it then loses that FS's number
+at a link reset where the specification gives it back. The free and full cases never send a
+register read near an FS offer, so they could not see it.
+
+The test's new ``+case=response`` (commit 76d8195) first leaves an FS as the scheduler's last
+packet by a reset at D - 1, then times a register read so that it is answered at Q, three to
+one edges before the next FS offer, and sweeps a link reset from Q + 2 to Q + 10 and once at
+Q + 52. The waiting FS enters the FIFO at Q + 10, so resets up to Q + 7 must give its number
+back, and the response must arrive whole or not at all. The two rows of the timing table in
+section 5.6 of the specification that this needs were added with it. The results are given in
+the following table.
+
+=================================  ====================  =====================================
+Design                             response case         free and full cases
+=================================  ====================  =====================================
+Frozen RTL                         FAIL, 40 misses       FAIL, 12 and 32 misses
+Patched RTL                        pass                  pass
+Patched RTL with the survivor      FAIL, 16 misses       pass
+Release 1.2 routed base netlist    FAIL, 40 misses       FAIL, 12 and 32 misses
+Delivered base, ECO revision       pass                  pass
+1,200 MHz routed netlist (r24)     pass                  pass
+=================================  ====================  =====================================
+
+With the new case in the configuration, ``signoff run signoff/csb_port.toml --only
+lock,design,bench,coverage,mutants`` passed, and the survivor was caught::
+
+    PASS  mutants      2 of 2 items passed, 691 s
+            note: all: 86.7% by the design's own bench alone, which is what binds at a release
+
+The five survivors that remain (two in the capture units' queue pointers, one in the spill
+reader's idle report, one in the frame table's base step and one in a capture unit's FS
+check) lie outside the patch, and the same ones survived in release 1.2's run r23. No test
+has been written for them yet.
+
+8. Views, the 1,200 MHz layout and CI
+=====================================
+
+``make views``, ``make eco-views`` and their loads passed on both databases, in both modes at
+SS and FF, with every interface's slack positive through the models (Integration Notes,
+section 7). ``make grade-final`` rebuilt ``csb_port-1200`` from the reference netlist under its
+new folder names, and ``scripts/compare_builds.py --folders grade1200`` found all 13 stage
+outputs equal to run r24's. A fresh clone of commit e89df88 inside the project's folder passed
+``.ci/run`` in 17 minutes 8 seconds, with other runs on the machine, and its stages up to
+detailed placement of the base and of ``csb_port-1200`` equal those of release 1.2.
+
+9. What was not run or is open
 ==============================
 
-- The mutant check left a survivor in the patch's own lines in both runs: the sender's
-  TX_SHORT condition of the FS-write report stuck at 1, which fires the report on the beats
-  of a configuration response sent while the scheduler's last packet was an FS. The
-  frame-number test does not send a register read near an FS offer, so it cannot see it.
-- The hand-off views of release 1.3 were not written in this run.
-- ``csb_port-1200`` was not laid out again in the work build. Its netlist is byte for byte run
-  r24's, and the release run rebuilds it.
+- No whole run of the base has yet given SIGNOFF PASS: its record figure was written after
+  run r26, and the release run is to come.
 - The flow's own equivalence checker was not run on these netlists.
 
 The pictures r26_base_routed.png and r26_eco_routed.png beside this record show both layouts,
