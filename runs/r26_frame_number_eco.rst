@@ -82,9 +82,24 @@ Goal figure                0.18% (at most 0.5%)    2.74% (at most 3%)
 =========================  ======================  ===================
 
 The 138 cells are 8 scan flip-flops, 119 gates (64 frame-number selects, 55 of the select
-terms, flags and FS decode) and 11 inverters. The new registers sit on the leaves
-``clknet_leaf_333``, ``336`` and ``337`` of the ungated core tree, and joined chains 5 and 8
-(one each) and 7 and 9 (three each). The placed cells of the delivered base by kind, from
+terms, flags and FS decode) and 11 inverters. The new registers' clock leaves and places in
+the scan chains, traced from the routed netlist, are given in the following table.
+
+=====================================  ====================  =====  ==================
+Register                               Leaf                  Chain  Place from scan_in
+=====================================  ====================  =====  ==================
+``g_channel[0].u_channel.fs_unsent``   ``clknet_leaf_336``    8      789
+``g_channel[1].u_channel.fs_unsent``   ``clknet_leaf_337``    9      502
+``g_channel[2].u_channel.fs_unsent``   ``clknet_leaf_337``    9      506
+``g_channel[3].u_channel.fs_unsent``   ``clknet_leaf_336``    9      500
+``u_sender.item_fs_written[0]``        ``clknet_leaf_333``    5      863
+``u_sender.item_fs_written[1]``        ``clknet_leaf_333``    7      738
+``u_sender.item_fs_written[2]``        ``clknet_leaf_333``    7      440
+``u_sender.item_fs_written[3]``        ``clknet_leaf_333``    7      740
+=====================================  ====================  =====  ==================
+
+Each leaf drives registers of the re-pacer, and each new register follows the chain link that
+it was placed beside, so chains 5 and 8 gained one register each and chains 7 and 9 three. The placed cells of the delivered base by kind, from
 ``scripts/cell_kinds.tcl``, are given in the following table, against the 59,826 cells of the
 release synthesis.
 
@@ -210,7 +225,9 @@ section 7). ``make grade-final`` rebuilt ``csb_port-1200`` from the reference ne
 new folder names, and ``scripts/compare_builds.py --folders grade1200`` found all 13 stage
 outputs equal to run r24's. A fresh clone of commit e89df88 inside the project's folder passed
 ``.ci/run`` in 17 minutes 8 seconds, with other runs on the machine, and its stages up to
-detailed placement of the base and of ``csb_port-1200`` equal those of release 1.2.
+detailed placement of the base and of ``csb_port-1200`` equal those of release 1.2. A fresh
+clone of commit 7322282, with the response case, passed it in 14 minutes 24 seconds on an
+otherwise idle machine.
 
 9. What was not run or is open
 ==============================

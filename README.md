@@ -147,8 +147,7 @@ The known weaknesses are the following.
 ## Building and testing
 
 The test command, which CI runs, is the following; a fresh clone ran it in
-17 minutes 8 seconds with other runs on the machine (run r26), and release
-1.2's in 14 minutes 25 seconds on an idle one (run r24).
+14 minutes 24 seconds on an otherwise idle machine (run r26).
 
     make -j3 --output-sync=target test
 
