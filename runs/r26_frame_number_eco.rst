@@ -234,7 +234,10 @@ otherwise idle machine.
 
 - No whole run of the base has yet given SIGNOFF PASS: its record figure was written after
   run r26, and the release run is to come.
-- The flow's own equivalence checker was not run on these netlists.
+- The flow's own equivalence checker, run on the delivered base's routed netlist against the
+  patched RTL (``make eqcheck-eco`` with the frame-number ECO's database), ended inconclusive
+  after 16 minutes, finding no relation for 3,334 registers, as it did on run r21's netlists
+  with split clock gates. The sign-off command's equiv and rtl checks prove both netlists.
 
 The pictures r26_base_routed.png and r26_eco_routed.png beside this record show both layouts,
 cells by unit and pins by interface.

@@ -138,8 +138,9 @@ The known weaknesses are the following.
   frame table's base step, as in release 1.2; the bars pass with them, and no
   test has been written for them. The one survivor in the patch's own lines
   is caught by the frame-number test's response case (run r26).
-- The flow's own equivalence checker ended inconclusive on run r21's routed
-  netlists with split clock gates, and was not run on later netlists. The
+- The flow's own equivalence checker ends inconclusive on routed netlists
+  with split clock gates: on run r21's, and on the delivered base of run r26
+  against the patched RTL (no relation found between 3,334 registers). The
   sign-off command's equiv and rtl checks prove every routed netlist.
 - The scan-shift hold check into the other domain's reset synchronizer is
   waived, with its reason in constraints/shift.sdc.
