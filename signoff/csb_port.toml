@@ -44,6 +44,22 @@ files    = ["tb/csb_ref_pkg.sv", "tb/csb_axi_mem.sv", "tb/csb_cam_driver.sv",
             "tb/csb_link_sink.sv", "tb/csb_link_source.sv", "tb/csb_frame_number_tb.sv"]
 plusargs = ["+case=free", "+case=full", "+case=response"]
 
+# The capture queue test holds line writes back while lines of every camera
+# pass through each descriptor entry
+[[extra_bench]]
+top      = "csb_capture_queue_tb"
+files    = ["tb/csb_ref_pkg.sv", "tb/csb_axi_mem.sv", "tb/csb_cam_driver.sv",
+            "tb/csb_link_sink.sv", "tb/csb_link_source.sv", "tb/csb_capture_queue_tb.sv"]
+plusargs = ["+case=backlog", "+case=shrink"]
+
+# The read-back test stops each channel while the others stream read-back
+# data into the line store
+[[extra_bench]]
+top      = "csb_readback_tb"
+files    = ["tb/csb_ref_pkg.sv", "tb/csb_axi_mem.sv", "tb/csb_cam_driver.sv",
+            "tb/csb_link_sink.sv", "tb/csb_link_source.sv", "tb/csb_readback_tb.sv"]
+plusargs = ["+case=stop"]
+
 # ----------------------------------------------------------------------------
 # Frozen base
 # ----------------------------------------------------------------------------
