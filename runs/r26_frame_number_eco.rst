@@ -213,8 +213,39 @@ lock,design,bench,coverage,mutants`` passed, and the survivor was caught::
 
 The five survivors that remain (two in the capture units' queue pointers, one in the spill
 reader's idle report, one in the frame table's base step and one in a capture unit's FS
-check) lie outside the patch, and the same ones survived in release 1.2's run r23. No test
-has been written for them yet.
+check) lie outside the patch, and the same ones survived in release 1.2's run r23. Two more
+directed tests were then written from the specification and run against the sign-off
+command's mutated design, each mutant selected by its number, as the following table gives.
+
+===========================  ==========================================  ===================
+Test                         What it does                                Survivors caught
+===========================  ==========================================  ===================
+``csb_capture_queue_tb``     a dropped line queued ahead of a short one  both queue-pointer
+                             with five line-store writers, and lines     mutants
+                             held in the write channel while the ring
+                             shrinks, every camera through every
+                             descriptor entry
+``csb_readback_tb``          STOP of each channel while the others       the idle-report
+                             stream long read-back bursts                mutant
+===========================  ==========================================  ===================
+
+The survivor in a capture unit's FS check cannot change an output: its stuck term matters
+only with a frame's end pending, no claim open and no push, and the claim handshake never
+reaches that state, which the command's proof cannot see because it cuts the units apart.
+The survivor in the frame table's base step only makes each claim after the first three
+core cycles slower, with the same addresses, and the specification bounds no claim latency.
+Both stay as survivors. With the two tests in the base's configuration, ``signoff run
+signoff/csb_port.toml --only lock,design,bench,coverage,mutants`` passed, and only those two
+survived::
+
+    PASS  mutants      2 of 2 items passed, 458 s
+            note: survivor 9 (all): csb_frame_table.sv:235: u_frame_table.op_state[0] stuck at 1 in 'if (done_valid) begin', in the logic of u_frame_table.base_step
+            note: survivor 105 (control): csb_capture.sv:321: '~term_pending | term_push' stuck at 1 in '~claim_req & (~term_pending | term_push)', in the logic of u_cap1.fs_ok
+
+A probe bench written for the capture test found that a camera long packet of data type 0x39
+inside a captured frame is written to the frame memory as a line, where section 5.1 of the
+specification says it is not stored. No project test checks it yet, and this release does not
+change the RTL.
 
 8. Views, the 1,200 MHz layout and CI
 =====================================

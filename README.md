@@ -105,6 +105,11 @@ following items are open.
   the project's folder with an empty build folder, has not been made, so no
   whole run of the base has yet given SIGNOFF PASS; its record check failed
   in run r26 only for the new change goal's figure, which is now recorded.
+- A camera long packet of data type 0x39 inside a captured frame is written
+  to the frame memory as a line, where the specification (section 5.1) and
+  the interface (section 2.4) say it is not stored. A probe bench found it
+  in release 1.3's work; the RTL is unchanged by this release, so every
+  revision has it, and no test in the project checks it yet.
 - In `csb_port-1200` the units are not held to the floorplan's regions
   (signoff/pending, `unit_regions`). Five tries at holding the capture units
   in the west band cost 44 to 502 ps of setup at 0.833 ns (run r15), so the
@@ -133,11 +138,16 @@ The known weaknesses are the following.
 - The frame-number test fills the FIFO in the middle of another channel's
   line, so an FS whose own beat waits for room at a packet boundary is not
   exercised on its own.
-- The mutant check leaves five survivors outside the patch, in the capture
-  units' queue pointers and FS check, the spill reader's idle report and the
-  frame table's base step, as in release 1.2; the bars pass with them, and no
-  test has been written for them. The one survivor in the patch's own lines
-  is caught by the frame-number test's response case (run r26).
+- The mutant check left five survivors outside the patch in release 1.2 and
+  in run r26. The capture queue test now catches the two in the capture
+  units' queue pointers and the read-back test the one in the spill reader's
+  idle report. The one in a capture unit's FS check cannot change any
+  output, since the claim handshake never leaves a frame's end pending
+  without its claim, but the command's proof, which cuts the units apart,
+  does not show it. The one in the frame table's base step only makes each
+  later claim three cycles slower, which no figure of the specification
+  bounds, so no test can fail on it. The one survivor in the patch's own
+  lines is caught by the frame-number test's response case (run r26).
 - The flow's own equivalence checker ends inconclusive on routed netlists
   with split clock gates: on run r21's, and on the delivered base of run r26
   against the patched RTL (no relation found between 3,334 registers). The
