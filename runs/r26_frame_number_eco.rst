@@ -258,7 +258,8 @@ outputs equal to run r24's. A fresh clone of commit e89df88 inside the project's
 ``.ci/run`` in 17 minutes 8 seconds, with other runs on the machine, and its stages up to
 detailed placement of the base and of ``csb_port-1200`` equal those of release 1.2. A fresh
 clone of commit 7322282, with the response case, passed it in 14 minutes 24 seconds on an
-otherwise idle machine.
+otherwise idle machine, and one of commit 754ca28, with the capture queue and read-back tests
+as well, in 13 minutes 34 seconds.
 
 9. What was not run or is open
 ==============================

@@ -158,13 +158,13 @@ The known weaknesses are the following.
 ## Building and testing
 
 The test command, which CI runs, is the following; a fresh clone ran it in
-14 minutes 24 seconds on an otherwise idle machine (run r26).
+13 minutes 34 seconds on an otherwise idle machine (run r26, commit 754ca28).
 
     make -j3 --output-sync=target test
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks on the patched RTL, with the directed frame-number test beside the
-testbench, the flow through detailed placement, the floorplan check, the
+checks on the patched RTL, with the directed frame-number, capture queue and
+read-back tests beside the testbench, the flow through detailed placement, the floorplan check, the
 equivalence check of the placed netlist against the RTL, the early sign-off
 of the placed DEF against both released revisions' constraints and budgets,
 and for `csb_port-1200` its flow through detailed placement, its floorplan
