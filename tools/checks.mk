@@ -233,3 +233,37 @@ frame-number-rtl: $(CHECK_RTL) $(RTL_MODELS) $(FRAME_NUMBER_BENCH)
 
 frame-number-netlist: $(CELL_MODELS) $(CHECK_NETLIST) $(MACRO_MODELS) $(FRAME_NUMBER_BENCH)
 	$(call frame_number_runs,netlist,$(CELL_MODELS) $(MACRO_MODELS) $(CHECK_NETLIST),-nospecify)
+
+# ----------------------------------------------------------------------------
+# Configuration-type packets inside a frame, a listed miss
+# ----------------------------------------------------------------------------
+
+CONFIG_TYPE_BENCH = tb/csb_ref_pkg.sv tb/csb_axi_mem.sv tb/csb_cam_driver.sv \
+                    tb/csb_link_sink.sv tb/csb_link_source.sv tb/csb_config_type_tb.sv
+CONFIG_TYPE_PERIOD = 0.938
+
+.PHONY: config-type-miss
+
+# The design stores a camera long packet of DT 0x39 inside a frame as a line,
+# which the specification forbids (section 5.1). The bench stays in as a
+# listed miss: the target passes only while the bench fails on that rule
+# alone, with no bench error, and fails once the bench passes, so that the
+# listing is then brought up to date.
+config-type-miss: $(CHECK_RTL) $(RTL_MODELS) $(CONFIG_TYPE_BENCH)
+	@mkdir -p $(CHECK_LOGS)
+	printf '%s\n' $(CHECK_RTL) $(RTL_MODELS) $(CONFIG_TYPE_BENCH) > $(CHECKS_DIR)/config_type.f
+	@log=$(CHECK_LOGS)/config_type.log; \
+	$(CHECK_SIM) -f $(CHECKS_DIR)/config_type.f --top csb_config_type_tb \
+	  +period_ns=$(CONFIG_TYPE_PERIOD) > $$log 2>&1; \
+	last=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1); \
+	misses=$$(grep -c '^MISS config-type:' $$log); \
+	summary=$$(grep -E '^config type: [0-9]+ misses, [0-9]+ bench errors$$' $$log); \
+	if [ "$$last" = "BENCH PASS" ]; then \
+	  echo "config type: the bench passes, so the listed miss is gone and its listing must be removed"; exit 1; \
+	elif [ "$$last" = "BENCH FAIL" ] && [ "$$misses" -gt 0 ] && [ "$$summary" = "config type: $$misses misses, 0 bench errors" ]; then \
+	  echo "config type: listed miss, $$misses replayed frames carry the DT 0x39 packet as a line"; \
+	  grep -m 1 '^MISS config-type:' $$log; \
+	else \
+	  echo "config type: FAIL, the bench did not end on the listed miss alone (log $$log)"; \
+	  grep -E '^(config type|MISS)' $$log | head -n 5; exit 1; \
+	fi
