@@ -21,7 +21,7 @@ include flow/grade1200/grade.mk
 include tools/checks.mk
 -include murphi/model.mk
 
-.PHONY: all test ci verify bench mutants early early-eco signoff signoff-base signoff-eco final-checks eco-checks clean
+.PHONY: all test ci verify bench mutants config-type early early-eco signoff signoff-base signoff-eco final-checks eco-checks clean
 
 all: detail_place
 
@@ -30,9 +30,10 @@ all: detail_place
 # ----------------------------------------------------------------------------
 
 # The test command of the README: bench, coverage and mutants, flow to placement, the
-# floorplan check, equivalence of the placed netlist and early sign-off, and
-# the 1,200 MHz revision's flow to placement, floorplan check and early sign-off.
-test ci: verify flow-check equivalence-placed early early-eco grade-check grade-early
+# floorplan check, equivalence of the placed netlist and early sign-off, the
+# 1,200 MHz revision's flow to placement, floorplan check and early sign-off,
+# and the listed miss of configuration-type packets inside a frame.
+test ci: verify flow-check equivalence-placed early early-eco grade-check grade-early config-type
 
 verify: $(PATCHED_RTL_FILES)
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(OUT)/verify
@@ -42,6 +43,10 @@ bench: $(PATCHED_RTL_FILES)
 
 mutants: $(PATCHED_RTL_FILES)
 	$(SIGNOFF) run $(CONFIG) --only mutants --out $(OUT)/mutants
+
+config-type: $(PATCHED_RTL_FILES)
+	$(MAKE) --no-print-directory config-type-miss CHECK_RTL="$(PATCHED_RTL_FILES)" \
+	  CHECKS_DIR=build/checks/config_type
 
 early: $(FLOW_DIR)/3_detail.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/3_detail.def --out $(OUT)/early

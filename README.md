@@ -107,9 +107,13 @@ following items are open.
   in run r26 only for the new change goal's figure, which is now recorded.
 - A camera long packet of data type 0x39 inside a captured frame is written
   to the frame memory as a line, where the specification (section 5.1) and
-  the interface (section 2.4) say it is not stored. A probe bench found it
-  in release 1.3's work; the RTL is unchanged by this release, so every
-  revision has it, and no test in the project checks it yet.
+  the interface (section 2.4) say it is not stored. The RTL is unchanged by
+  this release, so every revision has it. The directed test
+  `csb_config_type_tb` stays in as a listed miss: on the patched RTL each of
+  the eight frames that carry such a packet (two on each camera) is replayed
+  with five lines for four, while its control frames replay exactly and no
+  counter or error code moves. `make config-type`, part of the test command,
+  passes only while the test fails on that rule alone.
 - In `csb_port-1200` the units are not held to the floorplan's regions
   (signoff/pending, `unit_regions`). Five tries at holding the capture units
   in the west band cost 44 to 502 ps of setup at 0.833 ns (run r15), so the
@@ -168,7 +172,8 @@ read-back tests beside the testbench, the flow through detailed placement, the f
 equivalence check of the placed netlist against the RTL, the early sign-off
 of the placed DEF against both released revisions' constraints and budgets,
 and for `csb_port-1200` its flow through detailed placement, its floorplan
-check and its early sign-off. `make signoff` builds the release netlist and
+check and its early sign-off, and the listed miss of `csb_config_type_tb`
+(`make config-type`). `make signoff` builds the release netlist and
 the reference netlist of the patched RTL, then rebuilds all three revisions
 to GDS, the delivered base by the frame-number ECO on the release base, and
 runs the sign-off command and the project's own checks (scan shift, unknown
