@@ -20,7 +20,8 @@ section 7.8.
 ``make frame-fix`` builds the delivered base from the release base's routed database, ``make
 eco`` builds the ECO revision from the delivered base, and ``make signoff-base`` and ``make
 signoff-eco`` sign them off with their own configurations. All figures in this note come from
-the sign-off run r26 of release 1.3, unless another run is named.
+the sign-off run r26 of release 1.3, unless another run is named. The release run r27 built
+the same databases byte for byte and gave the same figures.
 
 --------------------
 2. Frame-number ECO

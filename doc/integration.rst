@@ -301,8 +301,8 @@ ECO                the unchanged pin ECO on the new base                2.74%
 ``csb_port-1200``  release 1.2's layout, unchanged                      none
 =================  ===================================================  =============
 
-What changed in the base's database is given in the following table, from the sign-off runs
-r24 (release 1.2) and r26 (release 1.3, work build).
+What changed in the base's database is given in the following table, from the release runs
+r24 (release 1.2) and r27 (release 1.3).
 
 =================================  ===========  ===========
 Figure                             Release 1.2  Release 1.3
@@ -323,6 +323,13 @@ and chains 7 and 9 three more (section 9). The worst setup path of the base is n
 FS-write report in the re-pacer (+39.8 ps). The memory-port slack of each class is within
 about 6 ps of release 1.2's, because the register that the budgets count from moved with the
 new sinks (ECO note, section 5).
+
+The release was signed off by one ``make signoff`` of a fresh clone of commit 0a150ca in the
+project's folder with an empty build folder (run r27): SIGNOFF PASS for ``csb_port``,
+``csb_port-eco`` and ``csb_port-1200``, the lock check among the checks, and the project's
+own checks passed on all three. The run took 3 hours 10 minutes 4 seconds with a peak of
+43.3 GB of memory, reached while a testbench was compiled beside it, and 38.9 GB after
+that had ended.
 
 11.2 Release 1.2
 ~~~~~~~~~~~~~~~~

@@ -49,6 +49,9 @@ r24  255c27d  release run, 1200, PASS   +10.0     0       +8.4   0         0    
 r25  0af5067  frame-number test         --        --      --     --        --   --
 r26  e89df88  whole sign-off, base      +39.8     0       +10.2  0         0    12,890 um2
 r26  e89df88  sign-off, ECO, PASS       +44.7     0       +10.2  0         0    12,997 um2
+r27  0a150ca  release run, base, PASS   +39.8     0       +10.2  0         0    12,890 um2
+r27  0a150ca  release run, ECO, PASS    +44.7     0       +10.2  0         0    12,997 um2
+r27  0a150ca  release run, 1200, PASS   +10.0     0       +8.4   0         0    13,067 um2
 ===  =======  ========================  ========  ======  =====  ========  ===  ==========
 
 Hold is the worst over both modes; in r04 and r05 it is in shift mode, and
@@ -76,4 +79,6 @@ sets for the base, and run r24 is the release run of release 1.2, all three revi
 ``make signoff`` of a fresh clone. Run r25 runs the directed frame-number test on the frozen
 and the patched RTL and on the release 1.2 base and 1,200 MHz routed netlists, before the
 frame-number ECO, and run r26 adds the ECO to the release base and signs off both databases
-of release 1.3 in the work build, the base's verdict open only on its new goal's record.
+of release 1.3 in the work build, the base's verdict open only on its new goal's record. Run
+r27 is the release run of release 1.3, all three revisions from one ``make signoff`` of a
+fresh clone in the project's folder.

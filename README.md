@@ -17,7 +17,8 @@ pins and budget.
 
 ![Routed base revision, cells by unit and pins by interface (run r26)](runs/r26_base_small.png)
 
-**Release 1.3** is in progress and not yet signed off by a release run. It
+**Release 1.3** is signed off at commit 0a150ca (run r27): one `make
+signoff` of a fresh clone gave SIGNOFF PASS for all three revisions. It
 gives the frame number back after a link reset in the base and ECO
 databases: a link reset between an FS offer and that FS beat's write into
 the link FIFO no longer leaves a gap in the numbers on the link. The fix is
@@ -29,13 +30,9 @@ frozen, and the pin ECO runs unchanged on the new base (2.74%). A directed
 test, which puts a link reset in each cycle around an FS offer with the link
 FIFO free, full and behind a configuration response, fails on the release
 1.2 RTL and routed base and passes on the patched RTL and on both new routed
-netlists (runs r25 and r26). In the work build,
-the ECO revision gave SIGNOFF PASS, and the base passed every check but its
-record check, which lacked the figure of its new change goal; that figure is
-now recorded (run r26). The release run, one `make signoff` of a fresh clone
-inside the project's folder, is still to be made.
+netlists (runs r25 and r26).
 
-**Release 1.2** is signed off at commit 255c27d (run r24), release 1.1 is
+Release 1.2 is signed off at commit 255c27d (run r24), release 1.1 is
 commit 5b17606 and release 1.0 commit afae584, and each still builds its
 revisions from its own commit. The release notes are in
 doc/integration.rst, section 11.
@@ -50,9 +47,8 @@ from is still synthesized from the frozen RTL.
 ## Targets and results
 
 The following table compares the specification's targets with the figures of
-release 1.3's work-build sign-off for the base and the ECO revision (run r26,
-commit e89df88) and of the release run of release 1.2 for `csb_port-1200`
-(run r24, commit 255c27d), whose layout release 1.3 does not change.
+the release run of release 1.3 (run r27, commit 0a150ca), which equal those
+of runs r26 (base and ECO revision) and r24 (`csb_port-1200`).
 runs/index.rst lists every run. Timing is the sign-off command's, on extracted
 parasitics with 5% OCV.
 
@@ -79,7 +75,7 @@ parasitics with 5% OCV.
 | Static IR drop | 3% per rail | 1.01% (estimate) | 1.01% (estimate) | 1.18% (estimate) |
 | Coverage | 90% of lines and branches | 99.2% and 97.8% | same bench | 99.2% and 97.8% |
 | Hand-off views | load as the chip reads them | pass, SS and FF, both modes (r26) | pass (r26) | pass (r24) |
-| Sign-off | SIGNOFF PASS | every check but record (r26); release run to come | SIGNOFF PASS (r26, work build) | SIGNOFF PASS (r24) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (r27) | SIGNOFF PASS (r27) | SIGNOFF PASS (r27) |
 
 IR drop and every path through an SRAM rest on the SRAMs' typical-only views
 and stated power, so those figures are estimates. The clock-tree slew is
@@ -88,23 +84,21 @@ extraction of the routed layout.
 
 ## Status
 
-Release 1.3 is built in the work build and not yet released. Its base and
-ECO databases carry the frame-number give-back as a functional ECO on the
-release 1.2 routed base, whose netlist and layout the scripts rebuild byte for
-byte; the ECO revision is the unchanged pin ECO on the new base; and
-`csb_port-1200` keeps its release 1.2 layout, whose netlist equals the new
-reference netlist byte for byte. In run r26 the equivalence and RTL checks
-proved both routed netlists equal to the reference netlist and the patched
-RTL, the frozen checks and both change goals passed, the project's own checks
-(scan shift over the 19,389 flip-flops, four-state, SLVT share, clock-tree
-slew and the frame-number test) passed on both layouts, and every check of
-the sign-off command passed on both but the base's record check. The
-following items are open.
+Release 1.3 is released. Its base and ECO databases carry the frame-number
+give-back as a functional ECO on the release 1.2 routed base, whose netlist
+and layout the scripts rebuild byte for byte; the ECO revision is the
+unchanged pin ECO on the new base; and `csb_port-1200` keeps its release 1.2
+layout, whose netlist equals the new reference netlist byte for byte. In the
+release run (run r27), from a fresh clone in the project's folder with an
+empty build folder, all three revisions gave SIGNOFF PASS with the lock
+check applied, the equivalence and RTL checks proved every routed netlist
+equal to the reference netlist and the patched RTL, the frozen checks and
+both change goals passed, and the project's own checks (scan shift over the
+19,389 flip-flops, four-state, SLVT share, clock-tree slew, the frame-number
+test and at 1,200 MHz the memory-port paths) passed on every layout. The run
+took 3 hours 10 minutes and at most 43.3 GB of memory, with a testbench
+being compiled beside it, and at most 38.9 GB once that had ended. The following items are open.
 
-- The release run of release 1.3, one `make signoff` of a fresh clone inside
-  the project's folder with an empty build folder, has not been made, so no
-  whole run of the base has yet given SIGNOFF PASS; its record check failed
-  in run r26 only for the new change goal's figure, which is now recorded.
 - A camera long packet of data type 0x39 inside a captured frame is written
   to the frame memory as a line, where the specification (section 5.1) and
   the interface (section 2.4) say it is not stored. The RTL is unchanged by
@@ -162,7 +156,7 @@ The known weaknesses are the following.
 ## Building and testing
 
 The test command, which CI runs, is the following; a fresh clone ran it in
-13 minutes 34 seconds on an otherwise idle machine (run r26, commit 754ca28).
+14 minutes 18 seconds (run r27, commit 906a379).
 
     make -j3 --output-sync=target test
 
@@ -182,8 +176,8 @@ netlist, and at 1,200 MHz the memory-port paths) on each, in two lanes side
 by side: the base and then the
 ECO revision on cores 0 to 6, and `csb_port-1200` on cores 7 to 14, each
 sign-off run with 7 jobs (BASE_CPUS, GRADE_CPUS and SIGNOFF_JOBS set them);
-from a fresh clone it took 2 hours 58 minutes and at most 38.0 GB of memory
-(run r24). `make signoff-base`, `make signoff-eco` and `make
+from a fresh clone it took 3 hours 10 minutes and at most 43.3 GB of memory,
+38.9 GB with no other build beside it (run r27). `make signoff-base`, `make signoff-eco` and `make
 signoff-1200` run one revision. `make reference` builds the reference
 netlist, `make frame-fix` the delivered base on the release base's routed
 database, `make eco` the ECO revision on the delivered base, `make
