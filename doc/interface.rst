@@ -156,10 +156,13 @@ CRC_ERRORS.
 2.4 Packet handling
 ~~~~~~~~~~~~~~~~~~~
 
-Every packet on a camera port is parsed, and its header ECC and payload CRC are checked and
-counted, whatever its VC and whether capture is enabled. Only the packets of a frame on the
-camera's input VC with capture enabled are stored (specification, section 5.1). The outcome of
-each irregular input is given in the following table.
+Every packet on a camera port is parsed, and its header ECC is checked and counted, whatever
+its VC and whether capture is enabled. The payload CRC is checked and counted for every line
+of a captured frame and for every DT 0x39 long packet, on any VC and whether capture is
+enabled or not. Another long packet that is not stored is passed over after its header, and
+its CRC is not checked. Only the packets of a frame on the camera's input VC with capture
+enabled are stored (specification, section 5.1). The outcome of each irregular input is given
+in the following table.
 
 =======================================  ============================================================
 Input                                    Outcome
@@ -169,8 +172,11 @@ uncorrectable header                     words are discarded until the next sot,
 sot before the end of a long packet      the long packet is bad and ends, the sot word starts a new packet
 words after a packet's end without sot   ignored
 ``camN_err`` on a word outside a packet  ignored
-long packet with WC above 4,096          its frame is dropped
-long packet of DT 0x39                   not stored, no error
+line with WC above 4,096                 its frame is dropped
+long packet of DT 0x39                   not stored, its CRC checked, a frame kept (specification, section 5.1)
+``camN_err`` on a DT 0x39 header         the packet is bad and unchecked, and a frame in progress on its VC is dropped
+``camN_err`` on a DT 0x39 payload word   counted in CRC_ERRORS, with no drop
+sot before the end of a DT 0x39 packet   the packet ends unchecked, the sot word starts a new packet, no drop
 FE outside a frame, FS inside a frame    FE is ignored, FS drops the frame in progress and the one it starts
 FS while the previous claim is open      the frame that this FS starts is dropped and counted in CAP_DROPS
 =======================================  ============================================================
@@ -462,7 +468,7 @@ CAP_DROPS        a frame is dropped at capture or by a write error, once per fra
 FRAMES_SENT      a frame's FE enters the link FIFO
 REPLAY_DROPS     a frame is dropped at its due time or by a read error, or abandoned by STOP or a link reset
 LATE_LINES       a late line starts
-CRC_ERRORS       a long packet ends with a CRC mismatch
+CRC_ERRORS       a line or a DT 0x39 packet ends with a CRC mismatch, or a DT 0x39 packet with a PHY error in its payload
 ECC_CORRECTED    a header is corrected, in a data or parity bit
 ECC_ERRORS       a header is uncorrectable
 AXI_ERRORS       a B or R beat of the camera's ID has a response other than OKAY
