@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# checks.mk : scan shift, unknown-output, SLVT share and clock slew checks
+# checks.mk : scan, unknown-output, SLVT, clock slew and directed checks
 # ----------------------------------------------------------------------------
 
 SIM_TOOL       ?= poppy
@@ -33,7 +33,7 @@ CHECK_LAYOUT_DEPS = $(if $(filter $(FLOW_DIR)/3_detail.def,$(CHECK_DEF)),$(FLOW_
 .PHONY: checks scan-check xcheck xcheck-rtl xcheck-netlist slvt-check clock-slew-check \
         clock-slew-figures FORCE
 
-checks: scan-check xcheck slvt-check clock-slew-check frame-number-netlist
+checks: scan-check xcheck slvt-check clock-slew-check frame-number-netlist config-type-netlist
 
 # ----------------------------------------------------------------------------
 # Layout, netlist and cell models
@@ -235,35 +235,38 @@ frame-number-netlist: $(CELL_MODELS) $(CHECK_NETLIST) $(MACRO_MODELS) $(FRAME_NU
 	$(call frame_number_runs,netlist,$(CELL_MODELS) $(MACRO_MODELS) $(CHECK_NETLIST),-nospecify)
 
 # ----------------------------------------------------------------------------
-# Configuration-type packets inside a frame, a listed miss
+# Configuration-type packets
 # ----------------------------------------------------------------------------
 
-CONFIG_TYPE_BENCH = tb/csb_ref_pkg.sv tb/csb_axi_mem.sv tb/csb_cam_driver.sv \
-                    tb/csb_link_sink.sv tb/csb_link_source.sv tb/csb_config_type_tb.sv
-CONFIG_TYPE_PERIOD = 0.938
+CONFIG_TYPE_BENCH  = tb/csb_ref_pkg.sv tb/csb_axi_mem.sv tb/csb_cam_driver.sv \
+                     tb/csb_link_sink.sv tb/csb_link_source.sv tb/csb_config_type_tb.sv
+CONFIG_TYPE_CASES  = inside outside errors cut long adjacent queue link_reset core_reset
+CONFIG_TYPE_PERIOD = $(if $(CHECK_PERIOD_PS),$(shell awk 'BEGIN { printf "%.3f", $(CHECK_PERIOD_PS) / 1000 }'))
 
-.PHONY: config-type-miss
+.PHONY: config-type-rtl config-type-netlist
 
-# The design stores a camera long packet of DT 0x39 inside a frame as a line,
-# which the specification forbids (section 5.1). The bench stays in as a
-# listed miss: the target passes only while the bench fails on that rule
-# alone, with no bench error, and fails once the bench passes, so that the
-# listing is then brought up to date.
-config-type-miss: $(CHECK_RTL) $(RTL_MODELS) $(CONFIG_TYPE_BENCH)
+# Every case runs from one file list at the revision's period, and each
+# passes when its log ends with BENCH PASS. The arguments are the level, the
+# design files and the simulator options.
+define config_type_runs
+	@test -n "$(CONFIG_TYPE_PERIOD)" || { echo "config type: FAIL CHECK_PERIOD_PS, the core period in ps, is not set"; exit 1; }
 	@mkdir -p $(CHECK_LOGS)
-	printf '%s\n' $(CHECK_RTL) $(RTL_MODELS) $(CONFIG_TYPE_BENCH) > $(CHECKS_DIR)/config_type.f
-	@log=$(CHECK_LOGS)/config_type.log; \
-	$(CHECK_SIM) -f $(CHECKS_DIR)/config_type.f --top csb_config_type_tb \
-	  +period_ns=$(CONFIG_TYPE_PERIOD) > $$log 2>&1; \
-	last=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1); \
-	misses=$$(grep -c '^MISS config-type:' $$log); \
-	summary=$$(grep -E '^config type: [0-9]+ misses, [0-9]+ bench errors$$' $$log); \
-	if [ "$$last" = "BENCH PASS" ]; then \
-	  echo "config type: the bench passes, so the listed miss is gone and its listing must be removed"; exit 1; \
-	elif [ "$$last" = "BENCH FAIL" ] && [ "$$misses" -gt 0 ] && [ "$$summary" = "config type: $$misses misses, 0 bench errors" ]; then \
-	  echo "config type: listed miss, $$misses replayed frames carry the DT 0x39 packet as a line"; \
-	  grep -m 1 '^MISS config-type:' $$log; \
-	else \
-	  echo "config type: FAIL, the bench did not end on the listed miss alone (log $$log)"; \
-	  grep -E '^(config type|MISS)' $$log | head -n 5; exit 1; \
-	fi
+	printf '%s\n' $(2) $(CONFIG_TYPE_BENCH) > $(CHECKS_DIR)/config_type_$(1).f
+	@failed=""; \
+	for case in $(CONFIG_TYPE_CASES); do \
+	  log=$(CHECK_LOGS)/config_type_$(1)_$$case.log; \
+	  start=$$(date +%s); \
+	  $(CHECK_SIM) -f $(CHECKS_DIR)/config_type_$(1).f --top csb_config_type_tb $(3) \
+	    +case=$$case +period_ns=$(CONFIG_TYPE_PERIOD) > $$log 2>&1; \
+	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then verdict=pass; else verdict=FAIL; failed="$$failed $$case"; fi; \
+	  summary=$$(grep -h '^config type: case' $$log | tail -n 1 | sed 's/^config type: case [a-z_]*, //'); \
+	  echo "config type $(1) $$case at $(CONFIG_TYPE_PERIOD) ns: $$verdict in $$(( $$(date +%s) - start )) s, $${summary:-no summary}"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "config type $(1): FAIL in$$failed, logs in $(CHECK_LOGS)"; exit 1; fi
+endef
+
+config-type-rtl: $(CHECK_RTL) $(RTL_MODELS) $(CONFIG_TYPE_BENCH)
+	$(call config_type_runs,rtl,$(CHECK_RTL) $(RTL_MODELS),)
+
+config-type-netlist: $(CELL_MODELS) $(CHECK_NETLIST) $(MACRO_MODELS) $(CONFIG_TYPE_BENCH)
+	$(call config_type_runs,netlist,$(CELL_MODELS) $(MACRO_MODELS) $(CHECK_NETLIST),-nospecify)
