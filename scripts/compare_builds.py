@@ -10,8 +10,8 @@ import sys
 from pathlib import Path
 
 # Stage outputs of every revision, by folder: the release base and its
-# netlist, the reference netlist, the delivered base, the ECO revision and
-# the 1,200 MHz revision
+# netlist, the netlists of the patched RTL, release 1.3's base, the delivered
+# base, the ECO revision and the 1,200 MHz revision with its final layout
 LAYOUT = ["1_floorplan.odb", "1_floorplan.def", "2_place.odb", "2_place.def",
           "3_detail.odb", "3_detail.def", "4_cts.odb", "5_1_grt.odb", "5_route.odb",
           "6_final.odb", "final.def", "final.v", "final.gds"]
@@ -20,9 +20,13 @@ STAGES = {
     "synth": ["csb_port.v"],
     "flow": LAYOUT,
     "patched_synth": ["csb_port.v"],
+    "frame_synth": ["csb_port.v"],
+    "reference": ["csb_port.v"],
     "frame_fix": FINAL,
+    "config_type_fix": FINAL,
     "eco": FINAL,
     "grade1200": LAYOUT,
+    "grade1200_config_type": FINAL,
 }
 
 # GDS records whose payload is a time stamp: BGNLIB and BGNSTR
