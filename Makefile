@@ -7,15 +7,18 @@ CONFIG  := signoff/csb_port.toml
 SIGNOFF := signoff
 OUT     := build/signoff
 
-# The frame-number ECO's database is the delivered base, and the 1,200 MHz
-# revision's make names its own folder instead
-FIX_DIR       := build/frame_fix
-DELIVERED_DIR ?= $(FIX_DIR)
+# The configuration-type ECO on release 1.3's base, the frame-number ECO's
+# database, is the delivered base. The 1,200 MHz revision's make names its
+# own folders instead.
+FIX_DIR        := build/frame_fix
+DELIVERED_BASE := build/config_type_fix
+DELIVERED_DIR  ?= $(DELIVERED_BASE)
 
 include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
 include eco/frame_number.mk
+include eco/config_type.mk
 include eco/eco.mk
 include flow/grade1200/grade.mk
 include tools/checks.mk
@@ -32,7 +35,7 @@ all: detail_place
 # The test command of the README: bench, coverage and mutants, flow to placement, the
 # floorplan check, equivalence of the placed netlist and early sign-off, the
 # 1,200 MHz revision's flow to placement, floorplan check and early sign-off,
-# and the listed miss of configuration-type packets inside a frame.
+# and the configuration-type test on the RTL.
 test ci: verify flow-check equivalence-placed early early-eco grade-check grade-early config-type
 
 verify: $(PATCHED_RTL_FILES)
@@ -45,8 +48,8 @@ mutants: $(PATCHED_RTL_FILES)
 	$(SIGNOFF) run $(CONFIG) --only mutants --out $(OUT)/mutants
 
 config-type: $(PATCHED_RTL_FILES)
-	$(MAKE) --no-print-directory config-type-miss CHECK_RTL="$(PATCHED_RTL_FILES)" \
-	  CHECKS_DIR=build/checks/config_type
+	$(MAKE) --no-print-directory config-type-rtl CHECK_RTL="$(PATCHED_RTL_FILES)" \
+	  CHECKS_DIR=build/checks/config_type CHECK_PERIOD_PS=938
 
 early: $(FLOW_DIR)/3_detail.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/3_detail.def --out $(OUT)/early
@@ -62,12 +65,13 @@ early-eco: $(FLOW_DIR)/3_detail.odb
 
 # Each revision gets the command's checks, then the project's own on the same
 # layout: the scan shift through every chain, the four-state run on RTL and
-# netlist, the SLVT share, the slew at every clock-tree pin and the
-# frame-number test on the routed netlist. The delivered base is the
-# frame-number ECO on the release's routed base, the ECO revision is built on
-# the delivered base, and the 1,200 MHz revision is laid out on its own and
-# also gets its memory-port path report. Each part runs even when another
-# fails, and any failure fails the target.
+# netlist, the SLVT share, the slew at every clock-tree pin, and the
+# frame-number and configuration-type tests on the routed netlist. The
+# delivered base is the configuration-type ECO on the frame-number ECO of the
+# release's routed base, and the ECO revision is built on the delivered base.
+# The 1,200 MHz revision is laid out on its own, gets the configuration-type
+# ECO on its routed layout and also its memory-port path report. Each part
+# runs even when another fails, and any failure fails the target.
 FINAL_CHECKS_DIR := build/checks/final
 ECO_CHECKS_DIR   := build/checks/eco
 
@@ -101,7 +105,7 @@ signoff-lane-1200:
 	$(MAKE) --no-print-directory signoff-1200 LANE_CPUS=$(GRADE_CPUS)
 
 signoff-base:
-	@$(LANE_MAKE) $(FIX_DIR)/final.def $(FIX_DIR)/final.gds
+	@$(LANE_MAKE) $(DELIVERED_BASE)/final.def $(DELIVERED_BASE)/final.gds
 	@status=0; \
 	$(SIGNOFF_RUN) $(CONFIG) --out $(OUT)/csb_port || status=1; \
 	$(LANE_MAKE) final-checks || status=1; \
@@ -114,8 +118,8 @@ signoff-eco:
 	$(LANE_MAKE) eco-checks || status=1; \
 	exit $$status
 
-final-checks: $(FIX_DIR)/final.def $(PATCHED_RTL_FILES)
-	$(MAKE) --no-print-directory checks CHECK_DEF=$(FIX_DIR)/final.def CHECKS_DIR=$(FINAL_CHECKS_DIR) \
+final-checks: $(DELIVERED_BASE)/final.def $(PATCHED_RTL_FILES)
+	$(MAKE) --no-print-directory checks CHECK_DEF=$(DELIVERED_BASE)/final.def CHECKS_DIR=$(FINAL_CHECKS_DIR) \
 	  CHECK_RTL="$(PATCHED_RTL_FILES)" CHECK_PERIOD_PS=938 CHECK_BUDGET_PS=420
 
 eco-checks: $(ECO_DIR)/final.def $(PATCHED_RTL_FILES)
@@ -136,11 +140,11 @@ PICTURE_RUN ?= $(shell git rev-parse --short HEAD)
 PICTURE_CMD  = $(GDS_PYTHON) scripts/dataflow_picture.py --lef $(GDS_LEFS)
 
 .PHONY: pictures
-pictures: $(FIX_DIR)/final.def $(FIX_DIR)/final.v $(ECO_DIR)/final.def $(ECO_DIR)/final.v
+pictures: $(DELIVERED_BASE)/final.def $(DELIVERED_BASE)/final.v $(ECO_DIR)/final.def $(ECO_DIR)/final.v
 	@mkdir -p $(PICTURE_DIR)
-	$(PICTURE_CMD) --def $(FIX_DIR)/final.def --netlist $(FIX_DIR)/final.v --width 600 \
+	$(PICTURE_CMD) --def $(DELIVERED_BASE)/final.def --netlist $(DELIVERED_BASE)/final.v --width 600 \
 	  --title "csb_port base, $(PICTURE_RUN)" --out $(PICTURE_DIR)/base.png
 	$(PICTURE_CMD) --def $(ECO_DIR)/final.def --netlist $(ECO_DIR)/final.v --width 600 \
 	  --title "csb_port ECO, $(PICTURE_RUN)" --out $(PICTURE_DIR)/eco.png
-	$(PICTURE_CMD) --def $(FIX_DIR)/final.def --netlist $(FIX_DIR)/final.v --width 260 \
+	$(PICTURE_CMD) --def $(DELIVERED_BASE)/final.def --netlist $(DELIVERED_BASE)/final.v --width 260 \
 	  --title "base, $(PICTURE_RUN)" --out $(PICTURE_DIR)/base_small.png

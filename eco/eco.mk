@@ -2,15 +2,15 @@
 # eco.mk : read-return ECO on the routed base
 # ----------------------------------------------------------------------------
 
-# Included after the frame-number ECO. The pin ECO reads the delivered base's
+# Included after the functional ECOs. The pin ECO reads the delivered base's
 # routed database and writes its own revision beside it.
 ECO_DIR    ?= build/eco
 ECO_BUDGET ?= 515
 ECO_CONFIG := signoff/csb_port_eco.toml
-ECO_ENV     = $(FLOW_ENV) FLOW_RESULTS=$(ECO_DIR) ECO_BASE=$(FIX_DIR)/6_final.odb AXI_DELAY_PS=$(ECO_BUDGET)
-ECO_INPUTS  = $(BACKEND_SETTINGS) eco/settings.tcl eco/eco.tcl $(FIX_DIR)/6_final.odb
+ECO_ENV     = $(FLOW_ENV) FLOW_RESULTS=$(ECO_DIR) ECO_BASE=$(DELIVERED_BASE)/6_final.odb AXI_DELAY_PS=$(ECO_BUDGET)
+ECO_INPUTS  = $(BACKEND_SETTINGS) eco/settings.tcl eco/eco.tcl $(DELIVERED_BASE)/6_final.odb
 
-$(ECO_DIR)/eco.stamp: $(FIX_DIR)/6_final.odb FORCE
+$(ECO_DIR)/eco.stamp: $(DELIVERED_BASE)/6_final.odb FORCE
 	$(call update_stamp,$(ECO_INPUTS))
 
 $(ECO_DIR)/6_final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v &: $(ECO_DIR)/eco.stamp

@@ -151,12 +151,13 @@ views-load: $(VIEW_LOADS) $(VIEW_LOAD_DIR)/gds.log
 
 # The worst setup path of each memory-port class on the routed layout, on
 # wires extracted here, failing where one has negative slack
-PORT_PATHS_DIR ?= $(FLOW_DIR)/reports
+PORT_PATHS_DIR    ?= $(FLOW_DIR)/reports
+PORT_PATHS_LAYOUT ?= $(FLOW_DIR)/final.def
 
 .PHONY: port-paths
-port-paths: $(FLOW_DIR)/final.def scripts/path_classes.tcl
+port-paths: $(PORT_PATHS_LAYOUT) scripts/path_classes.tcl
 	@mkdir -p $(PORT_PATHS_DIR)/logs
-	CLASS_LAYOUT=$(FLOW_DIR)/final.def CLASS_PARASITICS=extract CLASS_SET=memory CLASS_FAIL_BELOW=0 \
+	CLASS_LAYOUT=$(PORT_PATHS_LAYOUT) CLASS_PARASITICS=extract CLASS_SET=memory CLASS_FAIL_BELOW=0 \
 	  CLASS_REPORT=$(PORT_PATHS_DIR)/port_paths.rpt $(FLOW_ENV) $(OPENROAD) -no_splash -exit \
 	  scripts/path_classes.tcl > $(PORT_PATHS_DIR)/logs/port_paths.log 2>&1 \
 	  || { tail -12 $(PORT_PATHS_DIR)/logs/port_paths.log; exit 1; }

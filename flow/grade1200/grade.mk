@@ -2,37 +2,40 @@
 # grade.mk : layout, checks and views of the 1,200 MHz revision
 # ----------------------------------------------------------------------------
 
-# Included after the layout stages. The revision runs the same stages from
-# the released netlist in a folder of its own, with its own period, budget
-# and settings, by a make of its own.
+# Included after the layout stages. The revision runs the same stages in a
+# folder of its own, with its own period, budget and settings, by a make of
+# its own. Its layout is built from the netlist of the frozen RTL with the
+# frame-number patch alone, and the configuration-type ECO on that routed
+# layout, in a folder of its own, is its final layout.
 GRADE_DIR        := build/grade1200
+GRADE_FIX_DIR    := build/grade1200_config_type
 GRADE_CONFIG     := signoff/csb_port_1200.toml
 GRADE_PERIOD_PS  := 833
 GRADE_BUDGET_PS  := 515
 GRADE_CHECKS_DIR := build/checks/grade1200
 
-# The patched RTL and the reference netlist, which every revision shares
 GRADE_MAKE        = $(MAKE) --no-print-directory FLOW_DIR=$(GRADE_DIR) FLOW_REVISION=flow/grade1200 \
                     FLOW_PERIOD_PS=$(GRADE_PERIOD_PS) AXI_DELAY_PS=$(GRADE_BUDGET_PS) \
-                    SYNTH_DIR=$(PATCHED_SYNTH_DIR) RTL_FILES="$(PATCHED_RTL_FILES)" \
-                    SYNTH_LIKE=build/synth/csb_port.choices FLOW_NETLIST=$(REFERENCE_NETLIST) \
-                    DELIVERED_DIR=$(GRADE_DIR)
+                    SYNTH_DIR=$(FRAME_SYNTH_DIR) RTL_FILES="$(FRAME_RTL_FILES)" \
+                    SYNTH_LIKE=build/synth/csb_port.choices FLOW_NETLIST=$(FRAME_NETLIST) \
+                    TYPE_START=$(GRADE_DIR)/6_final.odb TYPE_DIR=$(GRADE_FIX_DIR) \
+                    DELIVERED_DIR=$(GRADE_FIX_DIR)
 
 # ----------------------------------------------------------------------------
 # RTL
 # ----------------------------------------------------------------------------
 
 .PHONY: grade-rtl grade-synth grade-equivalence
-grade-rtl: $(PATCHED_RTL_FILES) $(SYNTH_NETLIST)
+grade-rtl: $(FRAME_RTL_FILES) $(PATCHED_RTL_FILES) $(SYNTH_NETLIST)
 
 grade-synth: grade-rtl
 	$(GRADE_MAKE) synth
 
-# The revision's netlist proved equal to its own RTL
+# The revision's layout netlist proved equal to the RTL that it is made from
 grade-equivalence: grade-synth
-	$(GRADE_MAKE) equivalence EQUIV_DIR=build/eqcheck/reference
+	$(GRADE_MAKE) equivalence EQUIV_DIR=build/eqcheck/frame
 
-.PHONY: grade-place grade-detail grade-route grade-final grade-check grade-early grade-picture \
+.PHONY: grade-place grade-detail grade-route grade-route-final grade-final grade-check grade-early grade-picture \
         grade-checks grade-port-paths signoff-1200 views-1200 views-1200-load pictures-1200
 
 # ----------------------------------------------------------------------------
@@ -48,8 +51,11 @@ grade-detail: grade-rtl
 grade-route: grade-rtl
 	$(GRADE_MAKE) $(GRADE_DIR)/5_route.odb
 
-grade-final: grade-rtl
+grade-route-final: grade-rtl
 	$(GRADE_MAKE) $(GRADE_DIR)/final.def $(GRADE_DIR)/final.gds
+
+grade-final: grade-rtl
+	$(GRADE_MAKE) $(GRADE_FIX_DIR)/final.def $(GRADE_FIX_DIR)/final.gds
 
 grade-picture:
 	$(GRADE_MAKE) flow-picture
@@ -79,7 +85,7 @@ signoff-1200: grade-rtl
 
 grade-checks: grade-final
 	@status=0; \
-	$(MAKE) --no-print-directory checks CHECK_DEF=$(GRADE_DIR)/final.def CHECKS_DIR=$(GRADE_CHECKS_DIR) \
+	$(MAKE) --no-print-directory checks CHECK_DEF=$(GRADE_FIX_DIR)/final.def CHECKS_DIR=$(GRADE_CHECKS_DIR) \
 	  CHECK_RTL="$(PATCHED_RTL_FILES)" CHECK_PERIOD_PS=$(GRADE_PERIOD_PS) CHECK_BUDGET_PS=$(GRADE_BUDGET_PS) \
 	  || status=1; \
 	$(MAKE) --no-print-directory grade-port-paths || status=1; \
@@ -87,7 +93,7 @@ grade-checks: grade-final
 
 grade-port-paths: grade-final
 	@mkdir -p $(GRADE_CHECKS_DIR)/logs
-	$(GRADE_MAKE) port-paths PORT_PATHS_DIR=$(GRADE_CHECKS_DIR)
+	$(GRADE_MAKE) port-paths PORT_PATHS_DIR=$(GRADE_CHECKS_DIR) PORT_PATHS_LAYOUT=$(GRADE_FIX_DIR)/final.def
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -105,5 +111,5 @@ views-1200-load:
 
 pictures-1200: grade-final
 	@mkdir -p $(PICTURE_DIR)
-	$(PICTURE_CMD) --def $(GRADE_DIR)/final.def --netlist $(GRADE_DIR)/final.v --width 600 \
+	$(PICTURE_CMD) --def $(GRADE_FIX_DIR)/final.def --netlist $(GRADE_FIX_DIR)/final.v --width 600 \
 	  --title "csb_port-1200, $(PICTURE_RUN)" --out $(PICTURE_DIR)/grade1200.png
