@@ -10,12 +10,12 @@ design  = "design_patched.json"
 core_period_ps = "938"
 axi_delay_ps   = "420"
 
-# The patched RTL's netlist is the reference, and the frame-number ECO's
-# database the layout
+# The netlist of the RTL with both patches is the reference, and the
+# configuration-type ECO's database the layout
 [files]
-synth = "build/patched_synth/csb_port.v"
-def   = "build/frame_fix/final.def"
-gds   = "build/frame_fix/final.gds"
+synth = "build/reference/csb_port.v"
+def   = "build/config_type_fix/final.def"
+gds   = "build/config_type_fix/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -60,30 +60,40 @@ files    = ["tb/csb_ref_pkg.sv", "tb/csb_axi_mem.sv", "tb/csb_cam_driver.sv",
             "tb/csb_link_sink.sv", "tb/csb_link_source.sv", "tb/csb_readback_tb.sv"]
 plusargs = ["+case=stop"]
 
+# The configuration-type test sends DT 0x39 packets inside and outside
+# frames, with errors by position and each reset in mid-packet, so that
+# coverage and mutants see the patch's lines too
+[[extra_bench]]
+top      = "csb_config_type_tb"
+files    = ["tb/csb_ref_pkg.sv", "tb/csb_axi_mem.sv", "tb/csb_cam_driver.sv",
+            "tb/csb_link_sink.sv", "tb/csb_link_source.sv", "tb/csb_config_type_tb.sv"]
+plusargs = ["+case=inside", "+case=outside", "+case=errors", "+case=cut", "+case=long",
+            "+case=adjacent", "+case=queue", "+case=link_reset", "+case=core_reset"]
+
 # ----------------------------------------------------------------------------
-# Frozen base
+# Frozen start
 # ----------------------------------------------------------------------------
 
 [frozen]
-start  = "build/flow/final.def"
+start  = "build/frame_fix/final.def"
 keep   = ["ports", "pins", "outline", "clock_tree", "placement"]
 except = [
-  "u_repacer.g_channel[0].u_channel.fs_unsent$_DFFE_PP_",
-  "u_repacer.g_channel[1].u_channel.fs_unsent$_DFFE_PP_",
-  "u_repacer.g_channel[2].u_channel.fs_unsent$_DFFE_PP_",
-  "u_repacer.g_channel[3].u_channel.fs_unsent$_DFFE_PP_",
-  "u_repacer.u_sender.item_fs_written[0]$_SDFF_PP0_",
-  "u_repacer.u_sender.item_fs_written[1]$_SDFF_PP0_",
-  "u_repacer.u_sender.item_fs_written[2]$_SDFF_PP0_",
-  "u_repacer.u_sender.item_fs_written[3]$_SDFF_PP0_",
+  "u_cap0.config_payload$_SDFFE_PP0P_",
+  "u_cap0.config_check$_SDFF_PP0_",
+  "u_cap1.config_payload$_SDFFE_PP0P_",
+  "u_cap1.config_check$_SDFF_PP0_",
+  "u_cap2.config_payload$_SDFFE_PP0P_",
+  "u_cap2.config_check$_SDFF_PP0_",
+  "u_cap3.config_payload$_SDFFE_PP0P_",
+  "u_cap3.config_check$_SDFF_PP0_",
 ]
-reason = "the frame-number ECO adds four channel flags and four FS-write reports, each a new sink on an existing clk_core leaf; it replaces no cell of the base, whose cells keep their places"
+reason = "the configuration-type ECO adds a payload flag and a check strobe to each capture unit, each a new sink on an existing clk_core leaf; it replaces no cell of release 1.3's base, whose cells keep their places"
 
 # ----------------------------------------------------------------------------
 # Goals
 # ----------------------------------------------------------------------------
 
-# Instances added, resized, moved or removed, as a share of the release base's
+# Instances added, resized, moved or removed, as a share of the start's
 # placed cells
 [[goal]]
 figure = "fix_change_pct"

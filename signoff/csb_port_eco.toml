@@ -17,7 +17,7 @@ core_period_ps = "938"
 axi_delay_ps   = "515"
 
 [files]
-synth = "build/patched_synth/csb_port.v"
+synth = "build/reference/csb_port.v"
 def   = "build/eco/final.def"
 gds   = "build/eco/final.gds"
 
@@ -64,12 +64,22 @@ files    = ["tb/csb_ref_pkg.sv", "tb/csb_axi_mem.sv", "tb/csb_cam_driver.sv",
             "tb/csb_link_sink.sv", "tb/csb_link_source.sv", "tb/csb_readback_tb.sv"]
 plusargs = ["+case=stop"]
 
+# The configuration-type test sends DT 0x39 packets inside and outside
+# frames, with errors by position and each reset in mid-packet, so that
+# coverage and mutants see the patch's lines too
+[[extra_bench]]
+top      = "csb_config_type_tb"
+files    = ["tb/csb_ref_pkg.sv", "tb/csb_axi_mem.sv", "tb/csb_cam_driver.sv",
+            "tb/csb_link_sink.sv", "tb/csb_link_source.sv", "tb/csb_config_type_tb.sv"]
+plusargs = ["+case=inside", "+case=outside", "+case=errors", "+case=cut", "+case=long",
+            "+case=adjacent", "+case=queue", "+case=link_reset", "+case=core_reset"]
+
 # ----------------------------------------------------------------------------
 # Frozen base
 # ----------------------------------------------------------------------------
 
 [frozen]
-start  = "build/frame_fix/final.def"
+start  = "build/config_type_fix/final.def"
 keep   = ["ports", "clock_tree", "logic", "placement", "pins", "outline"]
 except = ["m_axi_r*", "port_m_axi_r*"]
 reason = "the read-return pins move to the northern half of the east edge; the base names the buffer at each input pin and the hold delay cells behind it after the port (port_<port>, port_<port>_hold<k>), and of those only the read-return ports' buffers follow their pins and their hold cells are removed"
