@@ -34,6 +34,11 @@ module csb_config_type_tb;
   localparam int          FRAME_GAP   = 300;
   localparam int          PACKET_GAP  = 8;
 
+  // DT 0x39 packets with idle cycles between their words, one WC for each
+  // byte position of the CRC
+  localparam int GAP_SIZES          = 5;
+  localparam int GAP_WC [GAP_SIZES] = '{96, 41, 6, 43, 3};
+
   // Header bits flipped after the ECC: DT bit 4 alone is corrected, and DT
   // bits 0 and 1 together give a syndrome that is no column
   localparam logic [23:0] FLIP_CORRECTED     = 24'h00_0010;
@@ -395,16 +400,25 @@ module csb_config_type_tb;
     model::push_word(c, header, 1, err, 0, 0, 0);
   endfunction
 
-  // Payload words first to last - 1, with PHY errors on two of them at most
+  // Payload words first to last - 1, with PHY errors on two of them at most.
+  // A gap puts that many idle cycles ahead of the first, the middle and the
+  // last payload word and ahead of each word that carries a CRC byte.
   function automatic void push_payload(input int c, input line_record_t line, input int first,
-                                       input int last, input int err_a, input int err_b);
-    for (int i = first; i < last; i++)
+                                       input int last, input int err_a, input int err_b,
+                                       input int gap = 0);
+    int wc;
+    wc = int'(line.wc);
+    for (int i = first; i < last; i++) begin
+      if (i == 0 || i == payload_words(wc) / 2 || i == (wc - 1) / 4 || i == wc / 4 ||
+          i == (wc + 1) / 4)
+        model::cam_gap(c, gap);
       model::push_word(c, payload_word(line, i), 0, (i == err_a || i == err_b), 0, 0, 0);
+    end
   endfunction
 
-  function automatic void push_long(input int c, input line_record_t line);
+  function automatic void push_long(input int c, input line_record_t line, input int gap = 0);
     push_header(c, line, 24'h0, 0);
-    push_payload(c, line, 0, payload_words(int'(line.wc)), -1, -1);
+    push_payload(c, line, 0, payload_words(int'(line.wc)), -1, -1, gap);
   endfunction
 
   function automatic void push_short(input int c, input logic [5:0] dt, input int number);
@@ -450,7 +464,7 @@ module csb_config_type_tb;
   // LS, and the long packet's header ends it.
   function automatic void frame_line(input int c, input flaw_t leading = NO_PACKET,
                                      input flaw_t trailing = NO_PACKET, input bit bad_crc = 0,
-                                     input int cut_words = -1);
+                                     input int cut_words = -1, input int gap = 0);
     line_record_t line;
     int r;
     line = new_packet(c, LINE_DT, LINE_WC, input_vc(c));
@@ -459,7 +473,7 @@ module csb_config_type_tb;
     push_short(c, DT_LS, open_lines[c]);
     if (cut_words >= 0) push_cut(c, LINE_WC, cut_words);
     if (leading != NO_PACKET) push_reserved(c, leading, OTHER_WC, input_vc(c));
-    push_long(c, line);
+    push_long(c, line, gap);
     if (bad_crc) begin
       wanted[c][C_CRC]++;
       frame_drop(c);
@@ -494,7 +508,7 @@ module csb_config_type_tb;
 
   // A DT 0x39 packet, with its expected effect on the counters and the frame
   function automatic void push_reserved(input int c, input flaw_t flaw, input int wc,
-                                        input logic [1:0] vc);
+                                        input logic [1:0] vc, input int gap = 0);
     line_record_t packet;
     logic [23:0]  flip;
     int           words;
@@ -552,7 +566,7 @@ module csb_config_type_tb;
       default: ;
     endcase
     push_header(c, packet, flip, header_err);
-    push_payload(c, packet, 0, words, err_a, err_b);
+    push_payload(c, packet, 0, words, err_a, err_b, gap);
   endfunction
 
   // A DT 0x39 packet that the next sot ends after the given payload words.
@@ -602,6 +616,10 @@ module csb_config_type_tb;
   longint     pin_first_edge [4];
   bit         pin_first_sot  [4];
 
+  // DT 0x39 packets whose last word follows an idle cycle
+  bit         pin_idle       [4];
+  int         pin_idle_ends  [4];
+
   always @(posedge clk_core) begin
     pin_edges++;
     for (int c = 0; c < 4; c++) begin
@@ -612,12 +630,15 @@ module csb_config_type_tb;
           pin_total[c] = (cam_data[c][5:0] < 6'h10) ? 1 : 1 + payload_words(int'(cam_data[c][23:8]));
         end
         else pin_words[c]++;
+        if (!cam_sot[c] && pin_idle[c] && pin_dt[c] == DT_CFG && pin_words[c] == pin_total[c])
+          pin_idle_ends[c]++;
         if (pin_watch[c]) begin
           pin_watch[c]      = 0;
           pin_first_edge[c] = pin_edges;
           pin_first_sot[c]  = cam_sot[c];
         end
       end
+      pin_idle[c] = !cam_valid[c];
     end
   end
 
@@ -1566,6 +1587,49 @@ module csb_config_type_tb;
     replay_and_judge();
   endtask
 
+  // Idle cycles inside DT 0x39 packets, right before the last payload word
+  // and the words that carry the CRC, with the CRC at each byte position.
+  // Each packet is clean, has a bad CRC or has a PHY error on its last
+  // word, and the line after one in a frame has idle cycles of its own.
+  task automatic run_gaps();
+    flaw_t flaws [3];
+    flaws = '{CLEAN, BAD_CRC, CRC_WORD_ERR};
+    control_frames();
+
+    // Between frames
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < 3 * GAP_SIZES; i++) begin
+        push_reserved(c, flaws[(i + c) % 3], GAP_WC[i / 3], input_vc(c), 1 + (i + c) % 4);
+        model::cam_gap(c, PACKET_GAP);
+      end
+    end
+    wait_written("DT 0x39 packets with idle cycles between frames");
+    check_capture(1, "DT 0x39 packets with idle cycles between frames");
+
+    // Inside a frame, ahead of lines 2 to 4
+    for (int c = 0; c < 4; c++) begin
+      for (int f = 0; f < GAP_SIZES; f++) begin
+        frame_start(c, 1, 1, $sformatf("(DT 0x39 packets and lines with idle cycles, WC %0d)",
+                                       GAP_WC[f]));
+        frame_line(c);
+        for (int k = 1; k < LINES; k++) begin
+          int gap;
+          gap = 1 + (k + f + c) % 3;
+          push_reserved(c, flaws[(k + f + c) % 3], GAP_WC[f], input_vc(c), gap);
+          frame_line(c, NO_PACKET, NO_PACKET, 0, -1, gap);
+        end
+        frame_end(c);
+      end
+    end
+    wait_written("frames with DT 0x39 packets with idle cycles");
+    for (int c = 0; c < 4; c++)
+      if (pin_idle_ends[c] != 6 * GAP_SIZES)
+        bench_error($sformatf("camera %0d sent %0d DT 0x39 packets with an idle cycle before the last word, %0d intended",
+                              c, pin_idle_ends[c], 6 * GAP_SIZES));
+    check_capture(1, "frames with DT 0x39 packets with idle cycles");
+    replay_and_judge();
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -1598,6 +1662,8 @@ module csb_config_type_tb;
       pin_watch[c]      = 0;
       pin_first_edge[c] = -1;
       pin_first_sot[c]  = 0;
+      pin_idle[c]       = 0;
+      pin_idle_ends[c]  = 0;
     end
     model::sb_init();
     #1;
@@ -1614,6 +1680,7 @@ module csb_config_type_tb;
       "queue":      run_queue();
       "link_reset": run_link_reset();
       "core_reset": run_core_reset();
+      "gaps":       run_gaps();
       default:      bench_error($sformatf("unknown case %s", test_case));
     endcase
     reached_end = 1;
