@@ -240,7 +240,7 @@ frame-number-netlist: $(CELL_MODELS) $(CHECK_NETLIST) $(MACRO_MODELS) $(FRAME_NU
 
 CONFIG_TYPE_BENCH  = tb/csb_ref_pkg.sv tb/csb_axi_mem.sv tb/csb_cam_driver.sv \
                      tb/csb_link_sink.sv tb/csb_link_source.sv tb/csb_config_type_tb.sv
-CONFIG_TYPE_CASES  = inside outside errors cut long adjacent queue link_reset core_reset
+CONFIG_TYPE_CASES  = inside outside errors cut long adjacent queue link_reset core_reset gaps
 CONFIG_TYPE_PERIOD = $(if $(CHECK_PERIOD_PS),$(shell awk 'BEGIN { printf "%.3f", $(CHECK_PERIOD_PS) / 1000 }'))
 
 .PHONY: config-type-rtl config-type-netlist
