@@ -49,7 +49,8 @@ top      = "csb_config_type_tb"
 files    = ["tb/csb_ref_pkg.sv", "tb/csb_axi_mem.sv", "tb/csb_cam_driver.sv",
             "tb/csb_link_sink.sv", "tb/csb_link_source.sv", "tb/csb_config_type_tb.sv"]
 plusargs = ["+case=inside", "+case=outside", "+case=errors", "+case=cut", "+case=long",
-            "+case=adjacent", "+case=queue", "+case=link_reset", "+case=core_reset"]
+            "+case=adjacent", "+case=queue", "+case=link_reset", "+case=core_reset",
+            "+case=gaps"]
 
 # ----------------------------------------------------------------------------
 # Frozen start
