@@ -41,6 +41,31 @@ vars = { CORE_PERIOD_PS = "$core_period_ps" }
 # Benches
 # ----------------------------------------------------------------------------
 
+# The frame-number test puts a link reset in each cycle from an FS offer to
+# its FIFO write, with the FIFO free, full and behind a configuration
+# response, so that coverage and mutants see the patch's lines too
+[[extra_bench]]
+top      = "csb_frame_number_tb"
+files    = ["tb/csb_ref_pkg.sv", "tb/csb_axi_mem.sv", "tb/csb_cam_driver.sv",
+            "tb/csb_link_sink.sv", "tb/csb_link_source.sv", "tb/csb_frame_number_tb.sv"]
+plusargs = ["+case=free", "+case=full", "+case=response"]
+
+# The capture queue test holds line writes back while lines of every camera
+# pass through each descriptor entry
+[[extra_bench]]
+top      = "csb_capture_queue_tb"
+files    = ["tb/csb_ref_pkg.sv", "tb/csb_axi_mem.sv", "tb/csb_cam_driver.sv",
+            "tb/csb_link_sink.sv", "tb/csb_link_source.sv", "tb/csb_capture_queue_tb.sv"]
+plusargs = ["+case=backlog", "+case=shrink"]
+
+# The read-back test stops each channel while the others stream read-back
+# data into the line store
+[[extra_bench]]
+top      = "csb_readback_tb"
+files    = ["tb/csb_ref_pkg.sv", "tb/csb_axi_mem.sv", "tb/csb_cam_driver.sv",
+            "tb/csb_link_sink.sv", "tb/csb_link_source.sv", "tb/csb_readback_tb.sv"]
+plusargs = ["+case=stop"]
+
 # The configuration-type test sends DT 0x39 packets inside and outside
 # frames, with errors by position and each reset in mid-packet, so that
 # coverage and mutants see the patch's lines too
