@@ -1,27 +1,28 @@
 name,figure,value
 csb_port,bench_capture_gbps,77.17
-csb_port,cell_area_um2,12889.8
+csb_port,cell_area_um2,12907.6
 csb_port,core_area_um2,72608.7
 csb_port,die_area_um2,75537.5
 csb_port,die_aspect,3.9068
 csb_port,excepted_endpoints,270
 csb_port,exceptions,11
-csb_port,fix_change_pct,0.177205
+csb_port,fix_change_pct,0.207655
 csb_port,hold_slack_ns,0.010195
 csb_port,max_delays_ns,0.938
 csb_port,period_ns,0.938
 csb_port,power_mw,122.216
-csb_port,setup_slack_ns,0.04715
+csb_port,setup_slack_ns,0.023348
 csb_port,synth_cells,59826
 csb_port,timed_endpoints,84162
 csb_port,wire_length_um,866725
 csb_port-1200,bench_capture_gbps,86.79
-csb_port-1200,cell_area_um2,13067.3
+csb_port-1200,cell_area_um2,13085.2
 csb_port-1200,core_area_um2,72608.7
 csb_port-1200,die_area_um2,75537.5
 csb_port-1200,die_aspect,3.9068
 csb_port-1200,excepted_endpoints,270
 csb_port-1200,exceptions,11
+csb_port-1200,fix_change_pct,0.200265
 csb_port-1200,hold_slack_ns,0.008418
 csb_port-1200,max_delays_ns,1.771
 csb_port-1200,period_ns,0.833
