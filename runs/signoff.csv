@@ -32,11 +32,11 @@ csb_port-1200,synth_cells,59820
 csb_port-1200,timed_endpoints,84168
 csb_port-1200,wire_length_um,872440
 csb_port-eco,bench_capture_gbps,77.17
-csb_port-eco,cell_area_um2,12977.5
+csb_port-eco,cell_area_um2,13017.6
 csb_port-eco,core_area_um2,72608.7
 csb_port-eco,die_area_um2,75537.5
 csb_port-eco,die_aspect,3.9068
-csb_port-eco,eco_change_pct,2.71714
+csb_port-eco,eco_change_pct,2.7809
 csb_port-eco,excepted_endpoints,270
 csb_port-eco,exceptions,11
 csb_port-eco,hold_slack_ns,0.010195
