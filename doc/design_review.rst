@@ -10,7 +10,7 @@ runs pass. The bench runs and the protocol models passed at commit 4ac8f13, the 
 check and the placed READY fan-out report come from layout run r03, and the bank count from run
 r01 (see runs/). On the routed layout of run r07, with the sign-off command's extraction at
 SS, the READY fan-out paths have 139.9 ps to spare at the base's 420 ps budget and 44.9 ps at
-515 ps. Rows C1 and C2 are faults later found in the ECO revision's sign-off configuration,
+515 ps. Rows E1 and E2 are faults later found in the ECO revision's sign-off configuration,
 each with a failing case and the runs that cover its fix.
 
 Rows G1 to G5 come from the review of the 1,200 MHz speed grade, which worked the grade's
@@ -21,7 +21,10 @@ patch as it stands, found P3 and the behaviour that P4 and P5 record. Rows T1 to
 a review of the clock-tree rebuild of release 1.2 (section 7.6 of the specification), given
 the requirements, the plan and the change alone. Rows F1 to F4 come from a review of the
 functional ECO of release 1.3 (section 7.11 of the specification), which worked it through
-the plan, the patch, the pin ECO script, the sign-off configurations and the make graph.
+the plan, the patch, the pin ECO script, the sign-off configurations and the make graph. Rows
+C1 to C4 come from a review of the configuration-type ECO of release 1.4, which worked it
+through the plan, the capture unit's RTL, the make fragments, the sign-off configurations and
+the specification.
 
 +---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
 | Finding | Failing case                               | Severity | Fix or reason for none                     | Covering test or run           | Status |
@@ -117,13 +120,13 @@ the plan, the patch, the pin ECO script, the sign-off configurations and the mak
 |         | overwrite the next buffer's stored frame,  |          | CAP_DROPS counts it.                       |                                |        |
 |         | which then replays without an error.       |          |                                            |                                |        |
 +---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
-| C1      | The ECO revision's 515 ps memory-port      | medium   | The 515 ps entry is in a limits file of    | early runs of the ECO          | closed |
+| E1      | The ECO revision's 515 ps memory-port      | medium   | The 515 ps entry is in a limits file of    | early runs of the ECO          | closed |
 |         | entry stood after the included block       |          | the ECO revision's own, included ahead of  | configuration at 515 ps (pass) |        |
 |         | limits. The first matching entry binds, so |          | the block's, and CI runs the ECO           | and 420 ps (fail), run r12;    |        |
 |         | the block's 420 ps held, and an ECO SDC    |          | configuration's early check on every       | release run r13                |        |
 |         | still at 420 ps would have passed.         |          | landing.                                   |                                |        |
 +---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
-| C2      | The frozen check's exception named every   | medium   | The base names each input pin's buffer and | frozen check, runs r12 and r13 | closed |
+| E2      | The frozen check's exception named every   | medium   | The base names each input pin's buffer and | frozen check, runs r12 and r13 | closed |
 |         | hold cell (``hold*``, 12,677 in the base), |          | the hold cells behind it after the port,   |                                |        |
 |         | where the ECO may touch only the 479 at    |          | and the exception names only the           |                                |        |
 |         | and behind the read-return pins, so a hold |          | read-return pins and their cells           |                                |        |
@@ -266,4 +269,33 @@ the plan, the patch, the pin ECO script, the sign-off configurations and the mak
 |         | a port of the netlist difference would     |          | The reference netlist serves the proof and | moved or removed, run r26      |        |
 |         | change some 200 cells or more, beyond 0.5% |          | the new registers' names only.             |                                |        |
 |         | of 77,876.                                 |          |                                            |                                |        |
++---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
+| C1      | With the patched RTL taken as every patch  | high     | The 1,200 MHz layout is built from the     | the 13 stages of csb_port-1200 | closed |
+|         | in eco/, the second patch changes the      |          | netlist of the frozen RTL with the         | equal to run r27's build, and  |        |
+|         | 1,200 MHz revision's netlist, so make lays |          | frame-number patch alone, named as such.   | the configuration-type test    |        |
+|         | it out again from a netlist that has the   |          | The synthesis of the RTL with both patches | failing on that start, run r29 |        |
+|         | fix. The ECO would then change nothing and |          | has a folder of its own and serves the     |                                |        |
+|         | its checks would count against an          |          | configurations and the proofs only.        |                                |        |
+|         | unchecked layout.                          |          |                                            |                                |        |
++---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
+| C2      | With only the configuration's files moved, | high     | Every reader of the revision's final       | configuration-type test on the | closed |
+|         | the 1,200 MHz revision's own checks,       |          | layout, its checks, memory-port paths,     | routed netlist of each         |        |
+|         | memory-port paths, views and pictures      |          | views and pictures included, reads the     | delivered layout, and the      |        |
+|         | would still read the release 1.2 layout,   |          | ECO's folder. The old folder is only the   | views' load check from the new |        |
+|         | without the fix.                           |          | ECO's start.                               | folder, run r29                |        |
++---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
+| C3      | With the line decode alone changed, a PHY  | medium   | A DT 0x39 packet's header is checked as    | configuration-type test with   | closed |
+|         | error on a DT 0x39 header drops the frame  |          | any other, and its payload CRC is checked  | an error on the header word,   |        |
+|         | while the same error on a payload word is  |          | and counted. A bad header drops the frame  | on a payload word and a bad    |        |
+|         | not seen, and no CRC is checked, against   |          | on its VC, while a PHY error on a payload  | CRC, runs r28 and r29          |        |
+|         | the interface's rule for every camera      |          | word or a bad CRC is counted in CRC_ERRORS |                                |        |
+|         | packet.                                    |          | and leaves the frame (specification,       |                                |        |
+|         |                                            |          | section 5.1).                              |                                |        |
++---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
+| C4      | A core reset leaves capture disabled until | medium   | After a link reset in mid-packet the frame | reset cases of the             | closed |
+|         | CFG is written, and a link reset leaves    |          | must replay with exactly its other lines.  | configuration-type test, on    |        |
+|         | the capture units running, so reset cases  |          | After a core reset the earliest word that  | the RTL of release 1.3 and on  |        |
+|         | built on an FS after the reset pass on the |          | the specification takes is sent, CFG is    | the RTL with both patches, run |        |
+|         | old and the fixed design alike.            |          | written again, and the next frame with a   | r28                            |        |
+|         |                                            |          | DT 0x39 packet must be captured clean.     |                                |        |
 +---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+

@@ -6,22 +6,25 @@ Camera Speed-Bridge Port ECO Revision Note
 1. Revisions
 ------------
 
-Release 1.3 delivers two databases built by ECO scripts on routed layouts. The base revision
-is the release 1.2 routed base with the frame-number fix added as a functional ECO, so that a
-link reset between an FS offer and its FIFO write gives the frame number back (Camera
-Speed-Bridge Port Specification, sections 5.6 and 7.11). The ECO revision follows the memory
-subsystem's revised floorplan on that base. Its 265 read-return pins (``m_axi_rid``,
-``m_axi_rdata``, ``m_axi_rresp``, ``m_axi_rlast``, ``m_axi_rvalid`` and ``m_axi_rready``) stand
-in the northern half of the east edge, between the write-channel pins, and its memory-port
-budget is 515 ps on every input and output. Its RTL, netlist logic, macros, clock tree and
-every other pin are those of the base revision. The method is given in the specification,
-section 7.8.
+Release 1.4 delivers three databases built by ECO scripts on routed layouts. The base
+revision is the release 1.2 routed base with two functional ECOs: the frame-number fix, so
+that a link reset between an FS offer and its FIFO write gives the frame number back
+(Camera Speed-Bridge Port Specification, sections 5.6 and 7.11), and the configuration-type
+fix, so that a camera's DT 0x39 long packet is never stored as a line and has its CRC checked
+(sections 5.1 and 7.12). The ECO revision follows the memory subsystem's revised floorplan on
+that base. Its 265 read-return pins (``m_axi_rid``, ``m_axi_rdata``, ``m_axi_rresp``,
+``m_axi_rlast``, ``m_axi_rvalid`` and ``m_axi_rready``) stand in the northern half of the east
+edge, between the write-channel pins, and its memory-port budget is 515 ps on every input and
+output. Its RTL, netlist logic, macros, clock tree and every other pin are those of the base
+revision. The method is given in the specification, section 7.8. The final layout of
+``csb_port-1200`` is its release 1.2 routed layout with the configuration-type ECO.
 
-``make frame-fix`` builds the delivered base from the release base's routed database, ``make
-eco`` builds the ECO revision from the delivered base, and ``make signoff-base`` and ``make
-signoff-eco`` sign them off with their own configurations. All figures in this note come from
-the sign-off run r26 of release 1.3, unless another run is named. The release run r27 built
-the same databases byte for byte and gave the same figures.
+``make frame-fix`` builds release 1.3's base from the release base's routed database, ``make
+type-fix`` the delivered base from it, ``make eco`` the ECO revision from the delivered base
+and ``make grade-final`` the final layout of ``csb_port-1200``, and ``make signoff-base``,
+``make signoff-eco`` and ``make signoff-1200`` sign them off with their own configurations.
+The frame-number ECO's figures come from the sign-off run r26 of release 1.3 and the other
+figures of this note from the sign-off run r29 of release 1.4, unless another run is named.
 
 --------------------
 2. Frame-number ECO
@@ -75,8 +78,66 @@ The worst setup path of the delivered base runs from ``u_repacer.rst_q`` through
 next-state logic into the new FS-write report ``item_fs_written[1]``, since the report reads
 that next state in its last gate. Every other path of the base keeps its release slack.
 
+-------------------------
+3. Configuration-type ECO
+-------------------------
+
+The same script adds the patch's own logic to release 1.3's base and to the routed layout of
+``csb_port-1200``, each against its own start. The change, as the sign-off command's frozen
+check counts it, is given in the following table.
+
+=============================  ==============  =================
+Cells                          Base            ``csb_port-1200``
+=============================  ==============  =================
+Start, placed                  78,014          79,395
+Added                          162             159
+Resized                        0               0
+Moved                          0               0
+Removed                        0               0
+Changed share                  0.21%           0.20%
+Nets routed again              422             443
+=============================  ==============  =================
+
+In the base the added cells are 8 scan flip-flops (``config_payload`` and ``config_check`` of
+each capture unit, named as in the reference netlist), 120 gates of the patch's logic (the DT
+decodes, the gate on ``hdr_long``, the header, last-word and next-state terms and the new
+packet-start, payload-word and check signals), 7 inverters for register values that the start
+lacked, 26 copies of gates that fed the packet registers and other logic, and one buffer of the
+repair. In ``csb_port-1200`` there are 22 copies, and one packet register (``remain[15]`` of
+camera 3), whose logic saw the line start through its own gates, has a select of its own with
+its inverter. No cell of either start moved or changed, so the frozen check's placement, ports,
+pins and outline items have no change, and its clock-tree item only the eight new sinks, which
+each configuration names. No clock buffer or clock gate was added, removed, moved or resized.
+
+Each new register joins the leaf of the nearest register of the ungated core tree and a core
+scan chain where the detour through it is shortest. In the base chains 1 and 3 gained two
+registers each and chains 6, 7, 8 and 9 one each, so chains 5, 6 and 14 now invert (section 9
+of the integration notes gives the lengths).
+
+The worst slack before and after the change is given in the following table, in ps. The
+flow's figures are the script's own on its extraction; the sign-off figures are the command's.
+
+================================  =================  =================  =================  =================
+Figure                            Base, start (r27)  Base (r29)         1200, start (r27)  1200 (r29)
+================================  =================  =================  =================  =================
+Setup at SS, sign-off             +39.8              +23.3              +10.0              +8.7
+Hold at FF, sign-off              +10.2              +10.2              +8.4               +8.4
+Packet registers, SS (flow)       +57.8              +5.2               +31.5              +5.9
+Packet registers, FF (flow)       +27.5              +27.5              +31.8              +29.0
+================================  =================  =================  =================  =================
+
+The worst setup path of the delivered base now runs from ``u_cap0.word_sot`` through the line
+start into the new packet-start signal and on to ``u_cap0.crc_acc[15]``, since the new gate
+joins the line start late in the cycle and drives the packet registers' loads. In
+``csb_port-1200`` the worst path of the packet registers runs from a camera's BUF_LINES
+register through the line start to ``u_cap1.crc_acc[7]``.
+
+Together with the frame-number ECO, the delivered base differs from the release 1.2 base by
+300 added cells (16 registers, 252 gates, 31 inverters and one buffer) and none resized, moved
+or removed, 0.39% of 77,876 (``scripts/cell_change.py``).
+
 -------
-3. Pins
+4. Pins
 -------
 
 The moved pins are on M4 of the east edge. Their positions in each revision, read from the
@@ -97,7 +158,7 @@ span of ``clk_core`` and ``rst_core_n`` but clear of both pins. Every other pin 
 base has it.
 
 -------------------------
-4. Pin ECO instance delta
+5. Pin ECO instance delta
 -------------------------
 
 The pin ECO's change to the delivered base, as the sign-off command's frozen check counts it,
@@ -106,24 +167,24 @@ is given in the following table. A cell that was resized and moved counts in bot
 ===============================  ======
 Cells                            Count
 ===============================  ======
-Delivered base, placed           78,014
-Added                            1,873
+Delivered base, placed           78,176
+Added                            1,909
 Resized                          122
 Moved                            143
 Removed                          264
-Added, resized, moved            2.74%
-Added, resized, moved, removed   3.08%
+Added, resized, moved            2.78%
+Added, resized, moved, removed   3.12%
 ===============================  ======
 
-The goal of at most 3% counts added, resized and moved cells, and 2.74% is measured against it,
+The goal of at most 3% counts added, resized and moved cells, and 2.78% is measured against it,
 with the frozen table's start moved to the delivered base so that it counts the pin move
 alone. The added cells are buffers on the new long wires and hold cells. The moved cells are
 the port buffers of the read-return inputs, which follow their pins. The removed cells are the
 145 hold cells behind those buffers, which the script takes out, and 119 cells that the later
 repair removed. No clock buffer or clock gate changed, the base's split clock gates and their
-nets among them, and no flip-flop was added. On release 1.2's base the same script changed
-2.72% of 77,876 cells (run r23), on run r21's unbounded tree 1.41% of 76,010, and in release
-1.1 1.71% of 82,149.
+nets among them, and no flip-flop was added. On release 1.3's base the same script changed
+2.74% of 78,014 cells (run r26), on release 1.2's base 2.72% of 77,876 (run r23), on run r21's
+unbounded tree 1.41% of 76,010, and in release 1.1 1.71% of 82,149.
 
 The base names each input pin's buffer ``port_<port>`` and the hold cells behind it
 ``port_<port>_hold<k>``. The frozen check holds ports, clock tree, logic, placement, pins and
@@ -143,7 +204,7 @@ listed      every excepted name matches a change
 ==========  =======================================================
 
 ---------------------
-5. Memory-port timing
+6. Memory-port timing
 ---------------------
 
 The memory-port paths at SS, on the sign-off command's extracted parasitics of each revision
@@ -152,23 +213,20 @@ The memory-port paths at SS, on the sign-off command's extracted parasitics of e
 ===============  ============  ============  ============
 Paths            Base, 420 ps  Base, 515 ps  ECO, 515 ps
 ===============  ============  ============  ============
-WREADY fan-out   +202.7 ps     +107.7 ps     +103.1 ps
-AWREADY fan-out  +171.4 ps     +76.4 ps      +64.6 ps
-ARREADY fan-out  +157.7 ps     +62.7 ps      +55.3 ps
-Other inputs     +211.4 ps     +116.4 ps     +67.6 ps
-Outputs          +262.3 ps     +167.3 ps     +133.8 ps
+WREADY fan-out   +202.7 ps     +107.7 ps     +102.9 ps
+AWREADY fan-out  +171.4 ps     +76.4 ps      +67.6 ps
+ARREADY fan-out  +157.7 ps     +62.7 ps      +55.6 ps
+Other inputs     +211.4 ps     +116.4 ps     +77.1 ps
+Outputs          +262.3 ps     +167.3 ps     +129.2 ps
 ===============  ============  ============  ============
 
-The worst memory-port slack of the ECO revision is +63.1 ps as the sign-off command reads it,
-on the ARREADY fan-out to ``u_spill.u_reader.m_axi_arlen[2]``, against +62.9 ps in release 1.2.
-The port budgets count from the register whose clock arrives nearest the tree's mean, and the
-eight new sinks moved that choice. The sign-off command, which weighs all three corners, now
-takes a capture unit's register (``u_cap0.g_entry[2].g_lane[2].lane_word[4]``) in place of
-release 1.2's ``u_line_store.write_row[2]``, and the script, which loads the slow corner
-alone, makes its own choice. The script reads the ARREADY class 7.8 ps worse than the
-command, where the two agreed within 0.4 ps in release 1.2, and against release 1.2 it reads
-every input class of the base about 6 ps worse and its outputs as much better, with no path
-of those classes changed. The
-revision's worst setup path is the ``rst_core_n`` reset crossing, +44.7 ps. Hold is met at
-every corner in both revisions, +10.2 ps at FF. Figures that rest on the typical-only SRAM
+The worst memory-port slack of the ECO revision is +64.0 ps as the sign-off command reads it,
+on the ARREADY fan-out to ``u_spill.u_reader.m_axi_arlen[2]``, against +63.1 ps in release 1.3
+and +62.9 ps in release 1.2. The base's classes equal release 1.3's, since the
+configuration-type ECO touched no memory-port path. The port budgets count from the register
+whose clock arrives nearest the tree's mean, and the sign-off command, which weighs all three
+corners, and the script, which loads the slow corner alone, choose differently, so the script
+reads the ARREADY class 8.4 ps worse than the command. The revision's worst setup path is the
+``rst_core_n`` reset crossing, +45.6 ps. Hold is met at every corner in both revisions, +10.2
+ps at FF. Figures that rest on the typical-only SRAM
 views are estimates.

@@ -202,26 +202,28 @@ hold the drop from the chip's supply to those pins within the chip's limit less 
 -------
 
 The block has 16 scan chains, stitched by location, whose lengths in the base and the ECO
-revision are given in the following table. Every scan flip-flop inverts, so a chain of odd
+revision of release 1.4 are given in the following table. Every scan flip-flop inverts, so a chain of odd
 length delivers its input inverted at its output.
 
 =============================  ============  ======  ===================================
 Chains                         Clock         Length  Ports
 =============================  ============  ======  ===================================
-0 to 4, 6 and 10 to 13         ``clk_core``  1,262   ``scan_in[i]``, ``scan_out[i]``
-5, 8 and 14                    ``clk_core``  1,263   ``scan_in[i]``, ``scan_out[i]``
-7 and 9                        ``clk_core``  1,265   ``scan_in[i]``, ``scan_out[i]``
+0, 2, 4 and 10 to 13           ``clk_core``  1,262   ``scan_in[i]``, ``scan_out[i]``
+5, 6 and 14                    ``clk_core``  1,263   ``scan_in[i]``, ``scan_out[i]``
+1, 3 and 8                     ``clk_core``  1,264   ``scan_in[i]``, ``scan_out[i]``
+7 and 9                        ``clk_core``  1,266   ``scan_in[i]``, ``scan_out[i]``
 15                             ``clk_link``  450     ``scan_in[15]``, ``scan_out[15]``
 =============================  ============  ======  ===================================
 
 In release 1.2 chains 0 to 13 held 1,262 flip-flops and chain 14 1,263. The frame-number ECO
 of release 1.3 put its eight flip-flops into chains 5 and 8 (one each) and 7 and 9 (three
-each), so chains 5, 7, 8, 9 and 14 deliver their input inverted. The ECO revision has the
-base's chains. ``csb_port-1200`` has the same 19,389 scan flip-flops in 16 chains, stitched
-by location afresh: chains 0 to 14 of ``clk_core`` hold 1,262 or
-1,263 flip-flops each and chain 15 of ``clk_link`` 450, so the inversion of each chain follows
-its length as in the table. The scan-chain report of ``make signoff`` gives each
-chain's length.
+each), and the configuration-type ECO of release 1.4 its eight into chains 1 and 3 (two each)
+and 6, 7, 8 and 9 (one each), so chains 5, 6 and 14 now deliver their input inverted. The ECO
+revision has the base's chains. ``csb_port-1200`` was stitched by location afresh with 19,389
+scan flip-flops, and its configuration-type ECO added eight more, so that chains 0 to 14 of
+``clk_core`` hold 1,262 to 1,266 flip-flops each and chain 15 of ``clk_link`` 450, and the
+inversion of each chain follows its length. The scan-chain report of ``make signoff`` gives
+each chain's length.
 
 In shift mode ``scan_en`` and ``test_mode`` are 1, and ``scan_en`` is also the test enable of
 every clock gate. A scan shift through every chain of each revision's routed netlist (16
@@ -231,9 +233,9 @@ chains, 0 wrong bits) is part of ``make signoff``.
 10. Hand-off views
 ------------------
 
-``make views`` writes the base revision's views from the frame-number ECO's database, ``make
-eco-views`` those of the ECO revision and ``make views-1200`` those of ``csb_port-1200``,
-each from its routed database. The views are given in the
+``make views`` writes the base revision's views from the configuration-type ECO's database,
+``make eco-views`` those of the ECO revision and ``make views-1200`` those of
+``csb_port-1200`` from its configuration-type ECO's database, each a routed database. The views are given in the
 following table.
 
 ======================  ===============================================================
@@ -250,12 +252,11 @@ View                    Made from
 ======================  ===============================================================
 
 Each timing model is written in a session of its own and without the driving cell of the
-block's constraints, so that the chip's own drivers count once. ``make views-load`` and
-``make eco-views-load`` read the views as the chip would: the abstract and each model, one
+block's constraints, so that the chip's own drivers count once. ``make views-load``,
+``make eco-views-load`` and ``make views-1200-load`` read the views as the chip would: the abstract and each model, one
 corner a session, with the block as a macro in a wrapper, the constraints of each mode moved
-onto the macro's clock pin, and the GDS with the kit's cells. On the release 1.3 databases
-(run r26) and the release 1.2 layout of ``csb_port-1200`` (run r24) every pin lay on its edge
-within its span, each model held 2,028 arcs (465 setup, 465
+onto the macro's clock pin, and the GDS with the kit's cells. On the three release 1.4
+databases (run r29), as on those of release 1.3, every pin lay on its edge within its span, each model held 2,028 arcs (465 setup, 465
 hold and 1,090 clock-to-output), no pin but the ten constant outputs went unconstrained, and
 the GDS held the 20 SRAMs as black boxes and all 1,028 pin labels on their pins. Every slack
 in section 7 was positive through the models of all three revisions, at both corners in both
@@ -277,7 +278,61 @@ The views have the following limits.
 11. Release notes
 -----------------
 
-11.1 Release 1.3
+11.1 Release 1.4
+~~~~~~~~~~~~~~~~
+
+Release 1.4 keeps a camera's long packets of the reserved configuration type (DT 0x39) out of
+the frame memory in all three revisions. Up to release 1.3 such a packet inside a captured frame
+was stored as a line, so its frame was replayed with one line too many, and no DT 0x39 payload
+had its CRC checked. Now such a packet takes no line index, descriptor entry or line-store
+word, on any VC and whether capture is enabled or not. Its header ECC is counted as any other,
+its CRC is checked, and a CRC mismatch or a PHY error in its payload counts once in CRC_ERRORS
+with no drop (specification section 5.1, interface section 2.4). Only a bad header drops a
+frame, as for every data type. No port, pin, budget or cycle count of any interface changes,
+and for lines and every other data type the block behaves as in release 1.3.
+
+The change is a second RTL patch, applied after the frame-number patch, added to each routed
+database as a functional ECO by one script rather than by a new layout (specification section
+7.12). The revisions of the release are given in the following table.
+
+=================  ==========================================================  ==============
+Revision           Database                                                    Changed cells
+=================  ==========================================================  ==============
+Base               release 1.3's base with the configuration-type ECO           162, 0.21%
+ECO                the unchanged pin ECO on the new base                       2.78%
+``csb_port-1200``  release 1.2's layout with the configuration-type ECO         159, 0.20%
+=================  ==========================================================  ==============
+
+What changed in each database is given in the following table, from the release run r27
+(release 1.3) and the work build's sign-off run r29 (release 1.4).
+
+=================================  ==========  ==========  ==========  ==========
+Figure                             Base, 1.3   Base, 1.4   1200, 1.3   1200, 1.4
+=================================  ==========  ==========  ==========  ==========
+Placed cells                       78,014      78,176      79,395      79,554
+Scan flip-flops                    19,389      19,397      19,389      19,397
+Cell area                          12,890 um2  12,908 um2  13,067 um2  13,085 um2
+Setup at SS                        +39.8 ps    +23.3 ps    +10.0 ps    +8.7 ps
+Hold at FF                         +10.2 ps    +10.2 ps    +8.4 ps     +8.4 ps
+Port-register skew                 19.3 ps     19.3 ps     12.9 ps     12.9 ps
+Worst clock-tree slew at SS        41.9 ps     41.9 ps     46.2 ps     46.2 ps
+=================================  ==========  ==========  ==========  ==========
+
+The eight new flip-flops of each database sit on existing ``clk_core`` leaves, so the trees,
+their latencies and the clock arrivals at the block's pins are those of release 1.3, and a
+chip balanced to the release 1.2 or 1.3 views needs no new balance. Scan chains 1 and 3 of the
+base and the ECO revision each hold two more flip-flops and chains 6 to 9 one more (section
+9). The base's worst setup path is now the capture unit's new packet-start signal (+23.3 ps).
+The memory-port slack of every class of the base equals release 1.3's, and the ECO revision's
+worst memory-port path is the ARREADY fan-out at +64.0 ps (ECO note, section 6).
+
+The hand-off views of all three revisions are written from the new databases (section 10).
+The release run, one ``make signoff`` of a fresh clone in the project's folder with an empty
+build folder, is to follow. In the work build's run r29 every check of the sign-off command
+passed in all three revisions but the record of the figures that the ECO moved, which were then
+recorded, and the project's own checks passed on all three.
+
+11.2 Release 1.3
 ~~~~~~~~~~~~~~~~
 
 Release 1.3 gives the frame number back after a link reset in the base and ECO databases.
@@ -331,7 +386,7 @@ own checks passed on all three. The run took 3 hours 10 minutes 4 seconds with a
 43.3 GB of memory, reached while a testbench was compiled beside it, and 38.9 GB after
 that had ended.
 
-11.2 Release 1.2
+11.3 Release 1.2
 ~~~~~~~~~~~~~~~~
 
 Release 1.2 rebuilds the clock trees of all three revisions, so that every pin of both trees
@@ -382,7 +437,7 @@ empty build folder (run r24): SIGNOFF PASS for ``csb_port``, ``csb_port-eco`` an
 since the clone lay outside the project's folder; the lock check of the same commit passed
 there.
 
-11.3 Release 1.1
+11.4 Release 1.1
 ~~~~~~~~~~~~~~~~
 
 Release 1.1 adds ``csb_port-1200`` for the 9,600 MT/s frame memory, at a core clock of
@@ -416,7 +471,7 @@ weaknesses, beside those of release 1.0 that it shares, are the following.
 - The camera inputs have 1.1 ps of hold at FF through the fast model, the least of any
   interface at the block's pins.
 
-11.4 Release 1.0
+11.5 Release 1.0
 ~~~~~~~~~~~~~~~~
 
 Release 1.0 is commit afae584, whose clean ``make signoff`` (run r13) signed off both

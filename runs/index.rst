@@ -52,6 +52,10 @@ r26  e89df88  sign-off, ECO, PASS       +44.7     0       +10.2  0         0    
 r27  0a150ca  release run, base, PASS   +39.8     0       +10.2  0         0    12,890 um2
 r27  0a150ca  release run, ECO, PASS    +44.7     0       +10.2  0         0    12,997 um2
 r27  0a150ca  release run, 1200, PASS   +10.0     0       +8.4   0         0    13,067 um2
+r28  1854520  config-type test, RTL     --        --      --     --        --   --
+r29  7d6f156  whole sign-off, base      +23.3     0       +10.2  0         0    12,908 um2
+r29  7d6f156  whole sign-off, ECO       +45.6     0       +10.2  0         0    13,018 um2
+r29  7d6f156  whole sign-off, 1200      +8.7      0       +8.4   0         0    13,085 um2
 ===  =======  ========================  ========  ======  =====  ========  ===  ==========
 
 Hold is the worst over both modes; in r04 and r05 it is in shift mode, and
@@ -81,4 +85,8 @@ and the patched RTL and on the release 1.2 base and 1,200 MHz routed netlists, b
 frame-number ECO, and run r26 adds the ECO to the release base and signs off both databases
 of release 1.3 in the work build, the base's verdict open only on its new goal's record. Run
 r27 is the release run of release 1.3, all three revisions from one ``make signoff`` of a
-fresh clone in the project's folder.
+fresh clone in the project's folder. Run r28 runs the configuration-type test on release 1.3's
+RTL and on the RTL with both patches, before the configuration-type ECO, and run r29 adds that
+ECO to release 1.3's base and to ``csb_port-1200``'s routed layout and signs off all three
+databases of release 1.4 in the work build, the base's and ``csb_port-1200``'s verdicts failing
+only the record of the figures that the ECO moved.
