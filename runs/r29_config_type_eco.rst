@@ -67,7 +67,10 @@ false nets on both starts, and the comparison found one register left in ``csb_p
 (``u_cap3.remain[15]``), whose logic rebuilt the line start from its own gates. The third try
 added the check that names such registers: with the found nets driven by a new start, a
 register whose next value is not the load there gets a select of its own. Both routed
-netlists then passed the comparison and the sign-off command's equiv and rtl checks.
+netlists then passed the comparison and the sign-off command's equiv and rtl checks. The
+helper stops with a failure where a target is set in too few states to tell nets apart or no
+net carries it, and its first run stopped so, with 4 line starts in 16,384 states.
+``scripts/cell_change.py`` was seen to fail on a file with no placed cells.
 
 3. Verdicts
 ===========
