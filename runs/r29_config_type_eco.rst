@@ -44,7 +44,7 @@ the out-of-memory kill, with the stray layout stage beside the two lanes; the re
 The patch's registers and gates are built from the capture units' registers by name, as in
 run r26. The packet registers, though, load at a line start and update on a line's payload
 word, and synthesis merges both signals into the unit's logic, so they have no name. The
-script's helper ``eco/type_nets.py`` simulates the start's netlist on 65,536 random register
+script's net finder ``eco/type_nets.py`` simulates the start's netlist on 65,536 random register
 states and takes every net whose value equals one of the two signals, or the line check, or
 their complements, in every state. The line start is read from the DT register, which loads at
 a line start and holds otherwise. The loads of those nets that lead only to the packet
@@ -68,7 +68,7 @@ false nets on both starts, and the comparison found one register left in ``csb_p
 added the check that names such registers: with the found nets driven by a new start, a
 register whose next value is not the load there gets a select of its own. Both routed
 netlists then passed the comparison and the sign-off command's equiv and rtl checks. The
-helper stops with a failure where a target is set in too few states to tell nets apart or no
+net finder stops with a failure where a target is set in too few states to tell nets apart or no
 net carries it, and its first run stopped so, with 4 line starts in 16,384 states.
 ``scripts/cell_change.py`` was seen to fail on a file with no placed cells.
 

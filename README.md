@@ -110,8 +110,7 @@ test and at 1,200 MHz the memory-port paths) passed on every layout. The
 following items are open.
 
 - The release run of release 1.4: one `make signoff` of a fresh clone in the
-  project's folder with an empty build folder, at the start of a session so
-  that the lock check applies. The configuration-type test's tenth case
+  project's folder with an empty build folder, with the lock check applied. The configuration-type test's tenth case
   (`gaps`) and `csb_port-1200`'s frame-number, capture queue and read-back
   benches joined the configurations after run r29 and first run there.
 - In `csb_port-1200` the units are not held to the floorplan's regions
