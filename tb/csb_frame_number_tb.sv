@@ -34,7 +34,9 @@ module csb_frame_number_tb;
   localparam longint ANSWER_LATENCY = 4;
   localparam longint RESPONSE_ENTRY = 6;
   localparam longint WAITED_ENTRY   = 10;
-  localparam longint READ_LEAD      = 23;
+  // The read's words cross on the link clock, so its lead is a time: 23
+  // core edges at 0.938 ns, rounded to whole edges at the run's period
+  localparam real    READ_LEAD_NS   = 21.574;
   localparam logic [31:0] NAME0     = 32'h6373_6220;
 
   // Frames
@@ -57,6 +59,7 @@ module csb_frame_number_tb;
   // ==========================================================================
 
   real    period_ns   = 0.938;
+  longint read_lead   = 23;
   string  test_case   = "free";
   bit     reached_end = 0;
   longint core_edges  = 0;
@@ -72,6 +75,7 @@ module csb_frame_number_tb;
     void'($value$plusargs("case=%s", test_case));
     verbose = $test$plusargs("verbose");
     core_period = period_ns;
+    read_lead   = longint'($rtoi(READ_LEAD_NS / period_ns + 0.5));
   end
 
   initial begin
@@ -705,14 +709,14 @@ module csb_frame_number_tb;
     stop(filler);
   endtask
 
-  // The read is queued at a link negedge between READ_LEAD and READ_LEAD - 4
+  // The read is queued at a link negedge between read_lead and read_lead - 4
   // edges before the due edge. Its last word is then taken three link edges
   // later, so the answer edge falls 0 to 5 edges before the FS offer.
   task automatic read_before(input int c, input longint due, output longint answer);
-    if (core_edges >= due - READ_LEAD || rx_q.size() != 0 || link_rx_valid)
+    if (core_edges >= due - read_lead || rx_q.size() != 0 || link_rx_valid)
       miss($sformatf("bench: channel %0d, link receive not free for the read before due edge %0d",
                      c, due));
-    while (core_edges < due - READ_LEAD) @(negedge clk_link);
+    while (core_edges < due - read_lead) @(negedge clk_link);
     answer_edge    = -1;
     response_beats = 0;
     model::push_read(A_NAME0);
@@ -778,7 +782,7 @@ module csb_frame_number_tb;
 
     // FS behind a response
     due += FREE_FRAME_TIME;
-    check_prefetched(c, due, READ_LEAD + 8);
+    check_prefetched(c, due, read_lead + 8);
     read_before(c, due, answer);
     if (due - answer > answer_lead_max[c]) answer_lead_max[c] = due - answer;
     if (due - answer < answer_lead_min[c]) answer_lead_min[c] = due - answer;
