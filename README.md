@@ -187,7 +187,7 @@ the flow through detailed placement, the floorplan check, the equivalence
 check of the placed netlist against the RTL, the early sign-off of the
 placed DEF against both released revisions' constraints and budgets, for
 `csb_port-1200` its flow through detailed placement, its floorplan check and
-its early sign-off, and the nine cases of `csb_config_type_tb` on the RTL
+its early sign-off, and the ten cases of `csb_config_type_tb` on the RTL
 (`make config-type`). `make signoff` builds the release netlist and the
 reference netlist of the RTL with both patches, then rebuilds all three
 revisions to GDS, the delivered base by the frame-number and
