@@ -25,6 +25,9 @@ and ``make grade-final`` the final layout of ``csb_port-1200``, and ``make signo
 ``make signoff-eco`` and ``make signoff-1200`` sign them off with their own configurations.
 The frame-number ECO's figures come from the sign-off run r26 of release 1.3 and the other
 figures of this note from the sign-off run r29 of release 1.4, unless another run is named.
+The release run r30 of release 1.4 (commit 01b99b0) rebuilt all three databases from a fresh
+clone and gave the same sign-off figures: SIGNOFF PASS in each, 162 and 159 cells added by the
+configuration-type ECO, 2.78% for the pin ECO, and the same slack in every mode and corner.
 
 --------------------
 2. Frame-number ECO

@@ -256,7 +256,7 @@ block's constraints, so that the chip's own drivers count once. ``make views-loa
 ``make eco-views-load`` and ``make views-1200-load`` read the views as the chip would: the abstract and each model, one
 corner a session, with the block as a macro in a wrapper, the constraints of each mode moved
 onto the macro's clock pin, and the GDS with the kit's cells. On the three release 1.4
-databases (run r29), as on those of release 1.3, every pin lay on its edge within its span, each model held 2,028 arcs (465 setup, 465
+databases (run r29, and again from the release build of run r30), as on those of release 1.3, every pin lay on its edge within its span, each model held 2,028 arcs (465 setup, 465
 hold and 1,090 clock-to-output), no pin but the ten constant outputs went unconstrained, and
 the GDS held the 20 SRAMs as black boxes and all 1,028 pin labels on their pins. Every slack
 in section 7 was positive through the models of all three revisions, at both corners in both
@@ -303,8 +303,8 @@ ECO                the unchanged pin ECO on the new base                       2
 ``csb_port-1200``  release 1.2's layout with the configuration-type ECO         159, 0.20%
 =================  ==========================================================  ==============
 
-What changed in each database is given in the following table, from the release run r27
-(release 1.3) and the work build's sign-off run r29 (release 1.4).
+What changed in each database is given in the following table, from the release runs r27
+(release 1.3) and r30 (release 1.4); run r29 gave the same release 1.4 figures.
 
 =================================  ==========  ==========  ==========  ==========
 Figure                             Base, 1.3   Base, 1.4   1200, 1.3   1200, 1.4
@@ -327,10 +327,11 @@ The memory-port slack of every class of the base equals release 1.3's, and the E
 worst memory-port path is the ARREADY fan-out at +64.0 ps (ECO note, section 6).
 
 The hand-off views of all three revisions are written from the new databases (section 10).
-The release run, one ``make signoff`` of a fresh clone in the project's folder with an empty
-build folder, is to follow. In the work build's run r29 every check of the sign-off command
-passed in all three revisions but the record of the figures that the ECO moved, which were then
-recorded, and the project's own checks passed on all three.
+The release run r30, one ``make signoff`` of a fresh clone of commit 01b99b0 in the project's
+folder with an empty build folder, gave SIGNOFF PASS for all three revisions with the lock
+check applied, and the project's own checks passed on all three. Its figures equal those of
+the work build's run r29 that the table gives, and the views that it wrote from the release
+build were read back as the chip reads them.
 
 11.2 Release 1.3
 ~~~~~~~~~~~~~~~~

@@ -15,12 +15,13 @@ the memory-port budget from 420 to 515 ps, and `csb_port-1200`, laid out
 afresh at 1,200 MHz for the 9,600 MT/s frame memory with the ECO revision's
 pins and budget.
 
-![Routed base revision, cells by unit and pins by interface (run r29)](runs/r29_base_small.png)
+![Routed base revision, cells by unit and pins by interface (run r30)](runs/r30_base_small.png)
 
-**Release 1.4** is built at this commit and signed off in the work build
-(run r29); its release run, one `make signoff` of a fresh clone, is still to
-come, so **release 1.3** (commit 0a150ca, run r27) stays the released one.
-Release 1.4 keeps a camera's long packets of the reserved configuration type
+**Release 1.4** is signed off at commit 01b99b0: one `make signoff` of a
+fresh clone in the project's folder with an empty build folder gave SIGNOFF
+PASS for all three revisions with the lock check applied, and every one of
+the project's own checks passed on all three (run r30, 3 hours, exit status
+0). Release 1.4 keeps a camera's long packets of the reserved configuration type
 (DT 0x39) out of the frame memory in all three revisions: such a packet takes
 no line index, descriptor entry or line-store word, its CRC is checked and
 counted, and only a bad header drops a frame (specification, section 5.1).
@@ -32,7 +33,7 @@ the pin ECO runs unchanged on the new base (2.78%). The configuration-type
 test, ten cases of DT 0x39 packets inside and outside frames, with errors by
 position, cuts, idle cycles and each reset in mid-packet, fails on release
 1.3's RTL and routed netlists and passes on the patched RTL and on all three
-new routed netlists (runs r28 and r29).
+new routed netlists (runs r28 to r30).
 
 Release 1.3 gives the frame number back after a link reset (run r27).
 Release 1.2 is signed off at commit 255c27d (run r24), release 1.1 is
@@ -50,8 +51,8 @@ ECOs start from is still synthesized from the frozen RTL.
 ## Targets and results
 
 The following table compares the specification's targets with the figures of
-the work build's sign-off run of release 1.4 (run r29, commits 7d6f156 to
-46a90b0). runs/index.rst lists every run. Timing is the sign-off command's,
+the release run of release 1.4 (run r30, commit 01b99b0), which equal those
+of the work build's run r29. runs/index.rst lists every run. Timing is the sign-off command's,
 on extracted parasitics with 5% OCV.
 
 | Target | Specification | Base revision | ECO revision | csb_port-1200 |
@@ -78,41 +79,41 @@ on extracted parasitics with 5% OCV.
 | Static IR drop | 3% per rail | 1.01% (estimate) | 1.01% (estimate) | 1.18% (estimate) |
 | Coverage | 90% of lines and branches | 99.2% and 97.9% | same bench | 99.2% and 97.9% |
 | Hand-off views | load as the chip reads them | pass, SS and FF, both modes | pass | pass |
-| Sign-off | SIGNOFF PASS | all checks pass but the record of the moved figures, since recorded (r29) | all checks pass but the record of the moved change share, since recorded (r29) | all checks pass but the record of the new figure, since recorded (r29) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, lock applied (r30) | SIGNOFF PASS, 30 checks, lock applied (r30) | SIGNOFF PASS, 30 checks, lock applied (r30) |
 
-IR drop and every path through an SRAM rest on the SRAMs' typical-only views
+The memory-port figures of the base and the ECO revision are run r29's, since
+`make signoff` reads the memory-port paths at 1,200 MHz only; run r30's
+layouts give the same sign-off figures. IR drop and every path through an SRAM rest on the SRAMs' typical-only views
 and stated power, so those figures are estimates. The clock-tree slew is
 measured by the project's own check (scripts/clock_slew.tcl) on its own
 extraction of the routed layout.
 
 ## Status
 
-Release 1.4 is built and signed off in the work build, and its release run
-is still to come. In run r29 the delivered base is the configuration-type ECO
-on release 1.3's base, whose netlist and layout the scripts rebuild byte for
-byte (as the release netlist, the release 1.2 base, the frame-number
-netlist and all 13 stages of `csb_port-1200`, each compared with run r27's
-build); the ECO revision is the unchanged pin ECO on the new base; and
-`csb_port-1200`'s final layout is the same ECO on its release 1.2 routed
-layout, which stays built from the netlist of the frozen RTL with the
-frame-number patch alone. In the whole sign-off runs every check passed in
-the base and `csb_port-1200`, the lock check among them, but the record of
-the figures that the ECO moved (the base's setup slack, cell area and change
-share, and `csb_port-1200`'s first change share), which the command then
-recorded in runs/signoff.csv. The ECO revision likewise failed only the
-record of its change share, 2.78% against the 2.72% recorded, since
-recorded. The equivalence and RTL checks
-proved every routed netlist equal to the new reference netlist and to the
-RTL with both patches, the frozen checks and change goals passed, and the
-project's own checks (scan shift over the 19,397 flip-flops, four-state,
-SLVT share, clock-tree slew, the frame-number test, the configuration-type
-test and at 1,200 MHz the memory-port paths) passed on every layout. The
-following items are open.
+Release 1.4 is signed off. In its release run (run r30, commit 01b99b0) one
+`make signoff` of a fresh clone in the project's folder, with an empty build
+folder, rebuilt everything from the committed files: the delivered base is
+the configuration-type ECO on release 1.3's base, which the scripts rebuild
+byte for byte (as the release netlist, the release 1.2 base, the
+frame-number netlist and all 13 stages of `csb_port-1200`, each compared
+with run r27's build before the ECO was written); the ECO revision is the
+unchanged pin ECO on the new base; and `csb_port-1200`'s final layout is the
+same ECO on its release 1.2 routed layout, which stays built from the
+netlist of the frozen RTL with the frame-number patch alone. All three
+revisions gave SIGNOFF PASS with 30 checks passed each, the lock check
+among them. The equivalence and RTL checks proved every routed netlist
+equal to the new reference netlist and to the RTL with both patches, the
+frozen checks and change goals passed (0.21%, 0.20% and 2.78%), the record
+checks passed against run r29's figures, and the project's own checks (scan
+shift over the 19,397 flip-flops, four-state, SLVT share, clock-tree slew,
+the frame-number test, the configuration-type test and at 1,200 MHz the
+memory-port paths) passed on every layout. The run took 2 hours 59 minutes
+and peaked at 43.0 GB of memory. Its first try, one commit earlier, was
+stopped when the frame-number test failed on its own timing at 0.833 ns in
+`csb_port-1200`'s coverage check: the test queued its register read a fixed
+number of core edges before the FS offer, and its lead is now a time (run
+r30, section 1.1). The following items are open.
 
-- The release run of release 1.4: one `make signoff` of a fresh clone in the
-  project's folder with an empty build folder, with the lock check applied. The configuration-type test's tenth case
-  (`gaps`) and `csb_port-1200`'s frame-number, capture queue and read-back
-  benches joined the configurations after run r29 and first run there.
 - In `csb_port-1200` the units are not held to the floorplan's regions
   (signoff/pending, `unit_regions`). Five tries at holding the capture units
   in the west band cost 44 to 502 ps of setup at 0.833 ns (run r15), so the
@@ -155,16 +156,17 @@ The known weaknesses are the following.
 - The frame-number test fills the FIFO in the middle of another channel's
   line, so an FS whose own beat waits for room at a packet boundary is not
   exercised on its own.
-- The mutant check of run r29 left two survivors outside the patches in the
-  base. The one in a capture unit's FS check cannot change any output, since
-  the claim handshake never leaves a frame's end pending without its claim,
-  but the command's proof, which cuts the units apart, does not show it. The
-  one in the frame table's base step only makes each later claim three
-  cycles slower, which no figure of the specification bounds, so no test can
-  fail on it. The one survivor in the configuration-type patch's lines is
-  caught by the test's `gaps` case, and the three that survived in
-  `csb_port-1200`'s run are caught by the benches that its configuration now
-  runs too (run r29).
+- The mutant check of the release run left two survivors outside the
+  patches in each revision, 29 of 30 mutants and 19 of 20 control mutants
+  caught (run r30). The one in a capture unit's FS check cannot change any
+  output, since the claim handshake never leaves a frame's end pending
+  without its claim, but the command's proof, which cuts the units apart,
+  does not show it. The one in the frame table's base step only makes each
+  later claim three cycles slower, which no figure of the specification
+  bounds, so no test can fail on it. The survivor that run r29 left in the
+  configuration-type patch's lines is caught by the test's `gaps` case, and
+  the three that survived in `csb_port-1200`'s run of r29 by the benches that
+  its configuration now runs too.
 - The flow's own equivalence checker ends inconclusive on routed netlists
   with split clock gates: on run r21's, and on the delivered base of run r26
   against the patched RTL (no relation found between 3,334 registers), and it
@@ -199,8 +201,8 @@ configuration-type tests on the routed netlist, and at 1,200 MHz the
 memory-port paths) on each, in two lanes side by side: the base and then the
 ECO revision on cores 0 to 6, and `csb_port-1200` on cores 7 to 14, each
 sign-off run with 7 jobs (BASE_CPUS, GRADE_CPUS and SIGNOFF_JOBS set them);
-from a fresh clone it took 3 hours 10 minutes and at most 43.3 GB of memory,
-38.9 GB with no other build beside it (run r27). `make signoff-base`, `make signoff-eco` and `make
+from a fresh clone it took 2 hours 59 minutes and at most 43.0 GB of
+memory (run r30). `make signoff-base`, `make signoff-eco` and `make
 signoff-1200` run one revision. `make reference` builds the reference
 netlist, `make frame-fix` release 1.3's base on the release base's routed
 database, `make type-fix` the delivered base on it, `make eco` the ECO
