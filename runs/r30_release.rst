@@ -153,7 +153,11 @@ The continuous-integration check of commit 01b99b0 is given in section 5.1.
 5.1 CI
 ------
 
-@CI@
+After the release run a fresh clone of commit 01b99b0 in the project's folder ran
+``.ci/run`` with an empty home folder and passed in 11 minutes 20 seconds (680 s), with nothing
+else running, the lock check among its items. A first attempt of this check was started with
+the environment emptied as well as the home folder; it stopped in synthesis, since the flow
+platform's location is given by the machine's environment, and is not counted.
 
 6. Digests
 ==========

@@ -178,7 +178,7 @@ The known weaknesses are the following.
 ## Building and testing
 
 The test command, which CI runs, is the following; a fresh clone ran it in
-13 minutes 52 seconds (commit 46a90b0), with a sign-off run beside it.
+11 minutes 20 seconds on an idle machine (commit 01b99b0, run r30).
 
     make -j3 --output-sync=target test
 
