@@ -108,7 +108,7 @@ checks passed against run r29's figures, and the project's own checks (scan
 shift over the 19,397 flip-flops, four-state, SLVT share, clock-tree slew,
 the frame-number test, the configuration-type test and at 1,200 MHz the
 memory-port paths) passed on every layout. The run took 2 hours 59 minutes
-and peaked at 43.0 GB of memory. Its first try, one commit earlier, was
+and peaked at 43.0 GB of memory. Its first try, at commit 18e50f9, was
 stopped when the frame-number test failed on its own timing at 0.833 ns in
 `csb_port-1200`'s coverage check: the test queued its register read a fixed
 number of core edges before the FS offer, and its lead is now a time (run
