@@ -33,7 +33,8 @@ CHECK_LAYOUT_DEPS = $(if $(filter $(FLOW_DIR)/3_detail.def,$(CHECK_DEF)),$(FLOW_
 .PHONY: checks scan-check xcheck xcheck-rtl xcheck-netlist slvt-check clock-slew-check \
         clock-slew-figures FORCE
 
-checks: scan-check xcheck slvt-check clock-slew-check frame-number-netlist config-type-netlist
+checks: scan-check xcheck slvt-check clock-slew-check frame-number-netlist config-type-netlist \
+        ring-count-netlist lineless-frame-netlist
 
 # ----------------------------------------------------------------------------
 # Layout, netlist and cell models
@@ -205,14 +206,17 @@ FORCE:
 FRAME_NUMBER_BENCH  = tb/csb_ref_pkg.sv tb/csb_axi_mem.sv tb/csb_cam_driver.sv \
                       tb/csb_link_sink.sv tb/csb_link_source.sv tb/csb_frame_number_tb.sv
 FRAME_NUMBER_CASES  = free full response
-FRAME_NUMBER_PERIOD = 0.938
+
+# The directed tests run at the revision's period
+CHECK_PERIOD_NS = $(if $(CHECK_PERIOD_PS),$(shell awk 'BEGIN { printf "%.3f", $(CHECK_PERIOD_PS) / 1000 }'))
 
 .PHONY: frame-number-rtl frame-number-netlist
 
-# Both cases run from one file list, and each passes when its log ends with
-# BENCH PASS. The arguments are the level, the design files and the
-# simulator options.
+# Every case runs from one file list at the revision's period, and each
+# passes when its log ends with BENCH PASS. The arguments are the level, the
+# design files and the simulator options.
 define frame_number_runs
+	@test -n "$(CHECK_PERIOD_NS)" || { echo "frame number: FAIL CHECK_PERIOD_PS, the core period in ps, is not set"; exit 1; }
 	@mkdir -p $(CHECK_LOGS)
 	printf '%s\n' $(2) $(FRAME_NUMBER_BENCH) > $(CHECKS_DIR)/frame_number_$(1).f
 	@failed=""; \
@@ -220,10 +224,10 @@ define frame_number_runs
 	  log=$(CHECK_LOGS)/frame_number_$(1)_$$case.log; \
 	  start=$$(date +%s); \
 	  $(CHECK_SIM) -f $(CHECKS_DIR)/frame_number_$(1).f --top csb_frame_number_tb $(3) \
-	    +case=$$case +period_ns=$(FRAME_NUMBER_PERIOD) > $$log 2>&1; \
+	    +case=$$case +period_ns=$(CHECK_PERIOD_NS) > $$log 2>&1; \
 	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then verdict=pass; else verdict=FAIL; failed="$$failed $$case"; fi; \
 	  summary=$$(grep -h 'link resets' $$log | sed 's/^frame number: case [a-z]*, //'); \
-	  echo "frame number $(1) $$case: $$verdict in $$(( $$(date +%s) - start )) s, $${summary:-no summary}"; \
+	  echo "frame number $(1) $$case at $(CHECK_PERIOD_NS) ns: $$verdict in $$(( $$(date +%s) - start )) s, $${summary:-no summary}"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "frame number $(1): FAIL in$$failed, logs in $(CHECK_LOGS)"; exit 1; fi
 endef
@@ -241,7 +245,6 @@ frame-number-netlist: $(CELL_MODELS) $(CHECK_NETLIST) $(MACRO_MODELS) $(FRAME_NU
 CONFIG_TYPE_BENCH  = tb/csb_ref_pkg.sv tb/csb_axi_mem.sv tb/csb_cam_driver.sv \
                      tb/csb_link_sink.sv tb/csb_link_source.sv tb/csb_config_type_tb.sv
 CONFIG_TYPE_CASES  = inside outside errors cut long adjacent queue link_reset core_reset gaps
-CONFIG_TYPE_PERIOD = $(if $(CHECK_PERIOD_PS),$(shell awk 'BEGIN { printf "%.3f", $(CHECK_PERIOD_PS) / 1000 }'))
 
 .PHONY: config-type-rtl config-type-netlist
 
@@ -249,7 +252,7 @@ CONFIG_TYPE_PERIOD = $(if $(CHECK_PERIOD_PS),$(shell awk 'BEGIN { printf "%.3f",
 # passes when its log ends with BENCH PASS. The arguments are the level, the
 # design files and the simulator options.
 define config_type_runs
-	@test -n "$(CONFIG_TYPE_PERIOD)" || { echo "config type: FAIL CHECK_PERIOD_PS, the core period in ps, is not set"; exit 1; }
+	@test -n "$(CHECK_PERIOD_NS)" || { echo "config type: FAIL CHECK_PERIOD_PS, the core period in ps, is not set"; exit 1; }
 	@mkdir -p $(CHECK_LOGS)
 	printf '%s\n' $(2) $(CONFIG_TYPE_BENCH) > $(CHECKS_DIR)/config_type_$(1).f
 	@failed=""; \
@@ -257,10 +260,10 @@ define config_type_runs
 	  log=$(CHECK_LOGS)/config_type_$(1)_$$case.log; \
 	  start=$$(date +%s); \
 	  $(CHECK_SIM) -f $(CHECKS_DIR)/config_type_$(1).f --top csb_config_type_tb $(3) \
-	    +case=$$case +period_ns=$(CONFIG_TYPE_PERIOD) > $$log 2>&1; \
+	    +case=$$case +period_ns=$(CHECK_PERIOD_NS) > $$log 2>&1; \
 	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then verdict=pass; else verdict=FAIL; failed="$$failed $$case"; fi; \
 	  summary=$$(grep -h '^config type: case' $$log | tail -n 1 | sed 's/^config type: case [a-z_]*, //'); \
-	  echo "config type $(1) $$case at $(CONFIG_TYPE_PERIOD) ns: $$verdict in $$(( $$(date +%s) - start )) s, $${summary:-no summary}"; \
+	  echo "config type $(1) $$case at $(CHECK_PERIOD_NS) ns: $$verdict in $$(( $$(date +%s) - start )) s, $${summary:-no summary}"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "config type $(1): FAIL in$$failed, logs in $(CHECK_LOGS)"; exit 1; fi
 endef
@@ -270,3 +273,49 @@ config-type-rtl: $(CHECK_RTL) $(RTL_MODELS) $(CONFIG_TYPE_BENCH)
 
 config-type-netlist: $(CELL_MODELS) $(CHECK_NETLIST) $(MACRO_MODELS) $(CONFIG_TYPE_BENCH)
 	$(call config_type_runs,netlist,$(CELL_MODELS) $(MACRO_MODELS) $(CHECK_NETLIST),-nospecify)
+
+# ----------------------------------------------------------------------------
+# Ring pointers after a BUF_COUNT write, and frames without lines
+# ----------------------------------------------------------------------------
+
+RING_COUNT_BENCH      = tb/csb_ref_pkg.sv tb/csb_axi_mem.sv tb/csb_cam_driver.sv \
+                        tb/csb_link_sink.sv tb/csb_link_source.sv tb/csb_ring_count_tb.sv
+RING_COUNT_CASES      = shrink stored drop shrink_stored
+LINELESS_FRAME_BENCH  = tb/csb_ref_pkg.sv tb/csb_axi_mem.sv tb/csb_cam_driver.sv \
+                        tb/csb_link_sink.sv tb/csb_link_source.sv tb/csb_lineless_frame_tb.sv
+LINELESS_FRAME_CASES  = sweep short
+
+.PHONY: ring-count-rtl ring-count-netlist lineless-frame-rtl lineless-frame-netlist
+
+# Every case runs from one file list at the revision's period, and each
+# passes when its log ends with BENCH PASS. The arguments are the test's
+# name, its top, cases and bench files, the level, the design files and the
+# simulator options.
+define directed_runs
+	@test -n "$(CHECK_PERIOD_NS)" || { echo "$(subst _, ,$(1)): FAIL CHECK_PERIOD_PS, the core period in ps, is not set"; exit 1; }
+	@mkdir -p $(CHECK_LOGS)
+	printf '%s\n' $(6) $(4) > $(CHECKS_DIR)/$(1)_$(5).f
+	@failed=""; \
+	for case in $(3); do \
+	  log=$(CHECK_LOGS)/$(1)_$(5)_$$case.log; \
+	  start=$$(date +%s); \
+	  $(CHECK_SIM) -f $(CHECKS_DIR)/$(1)_$(5).f --top $(2) $(7) \
+	    +case=$$case +period_ns=$(CHECK_PERIOD_NS) > $$log 2>&1; \
+	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then verdict=pass; else verdict=FAIL; failed="$$failed $$case"; fi; \
+	  summary=$$(grep -h '^$(subst _, ,$(1)): case' $$log | tail -n 1 | sed 's/^$(subst _, ,$(1)): case [a-z_]*, //'); \
+	  echo "$(subst _, ,$(1)) $(5) $$case at $(CHECK_PERIOD_NS) ns: $$verdict in $$(( $$(date +%s) - start )) s, $${summary:-no summary}"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$(subst _, ,$(1)) $(5): FAIL in$$failed, logs in $(CHECK_LOGS)"; exit 1; fi
+endef
+
+ring-count-rtl: $(CHECK_RTL) $(RTL_MODELS) $(RING_COUNT_BENCH)
+	$(call directed_runs,ring_count,csb_ring_count_tb,$(RING_COUNT_CASES),$(RING_COUNT_BENCH),rtl,$(CHECK_RTL) $(RTL_MODELS),)
+
+ring-count-netlist: $(CELL_MODELS) $(CHECK_NETLIST) $(MACRO_MODELS) $(RING_COUNT_BENCH)
+	$(call directed_runs,ring_count,csb_ring_count_tb,$(RING_COUNT_CASES),$(RING_COUNT_BENCH),netlist,$(CELL_MODELS) $(MACRO_MODELS) $(CHECK_NETLIST),-nospecify)
+
+lineless-frame-rtl: $(CHECK_RTL) $(RTL_MODELS) $(LINELESS_FRAME_BENCH)
+	$(call directed_runs,lineless_frame,csb_lineless_frame_tb,$(LINELESS_FRAME_CASES),$(LINELESS_FRAME_BENCH),rtl,$(CHECK_RTL) $(RTL_MODELS),)
+
+lineless-frame-netlist: $(CELL_MODELS) $(CHECK_NETLIST) $(MACRO_MODELS) $(LINELESS_FRAME_BENCH)
+	$(call directed_runs,lineless_frame,csb_lineless_frame_tb,$(LINELESS_FRAME_CASES),$(LINELESS_FRAME_BENCH),netlist,$(CELL_MODELS) $(MACRO_MODELS) $(CHECK_NETLIST),-nospecify)
