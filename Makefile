@@ -7,11 +7,11 @@ CONFIG  := signoff/csb_port.toml
 SIGNOFF := signoff
 OUT     := build/signoff
 
-# The configuration-type ECO on release 1.3's base, the frame-number ECO's
-# database, is the delivered base. The 1,200 MHz revision's make names its
-# own folders instead.
+# The replay ECO on the configuration-type ECO's database, which is itself
+# built on the frame-number ECO's, is the delivered base. The 1,200 MHz
+# revision's make names its own folders instead.
 FIX_DIR        := build/frame_fix
-DELIVERED_BASE := build/config_type_fix
+DELIVERED_BASE := build/replay_fix
 DELIVERED_DIR  ?= $(DELIVERED_BASE)
 
 include tools/tools.mk
@@ -19,12 +19,13 @@ include flow/flow.mk
 include flow/backend.mk
 include eco/frame_number.mk
 include eco/config_type.mk
+include eco/replay_fix.mk
 include eco/eco.mk
 include flow/grade1200/grade.mk
 include tools/checks.mk
 -include murphi/model.mk
 
-.PHONY: all test ci verify bench mutants config-type early early-eco signoff signoff-base signoff-eco final-checks eco-checks clean
+.PHONY: all test ci verify bench mutants config-type replay-tests early early-eco signoff signoff-base signoff-eco final-checks eco-checks clean
 
 all: detail_place
 
@@ -35,8 +36,8 @@ all: detail_place
 # The test command of the README: bench, coverage and mutants, flow to placement, the
 # floorplan check, equivalence of the placed netlist and early sign-off, the
 # 1,200 MHz revision's flow to placement, floorplan check and early sign-off,
-# and the configuration-type test on the RTL.
-test ci: verify flow-check equivalence-placed early early-eco grade-check grade-early config-type
+# and the configuration-type and replay tests on the RTL.
+test ci: verify flow-check equivalence-placed early early-eco grade-check grade-early config-type replay-tests
 
 verify: $(PATCHED_RTL_FILES)
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(OUT)/verify
@@ -50,6 +51,13 @@ mutants: $(PATCHED_RTL_FILES)
 config-type: $(PATCHED_RTL_FILES)
 	$(MAKE) --no-print-directory config-type-rtl CHECK_RTL="$(PATCHED_RTL_FILES)" \
 	  CHECKS_DIR=build/checks/config_type CHECK_PERIOD_PS=938
+
+# The ring-count and lineless-frame tests at both speed grades' periods
+replay-tests: $(PATCHED_RTL_FILES)
+	$(MAKE) --no-print-directory ring-count-rtl lineless-frame-rtl CHECK_RTL="$(PATCHED_RTL_FILES)" \
+	  CHECKS_DIR=build/checks/replay_938 CHECK_PERIOD_PS=938
+	$(MAKE) --no-print-directory ring-count-rtl lineless-frame-rtl CHECK_RTL="$(PATCHED_RTL_FILES)" \
+	  CHECKS_DIR=build/checks/replay_833 CHECK_PERIOD_PS=833
 
 early: $(FLOW_DIR)/3_detail.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/3_detail.def --out $(OUT)/early

@@ -17,7 +17,7 @@
 # reference of the equivalence checks and of the new registers' names.
 RELEASED_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FRAME_PATCHES     := eco/frame_number.patch
-RTL_PATCHES       := eco/frame_number.patch eco/config_type.patch
+RTL_PATCHES       := eco/frame_number.patch eco/config_type.patch eco/replay_fix.patch
 
 FRAME_RTL_DIR     := build/frame_rtl
 FRAME_RTL_FILES   := $(patsubst rtl/%,$(FRAME_RTL_DIR)/rtl/%,$(RELEASED_RTL))

@@ -10,8 +10,9 @@ import sys
 from pathlib import Path
 
 # Stage outputs of every revision, by folder: the release base and its
-# netlist, the netlists of the patched RTL, release 1.3's base, the delivered
-# base, the ECO revision and the 1,200 MHz revision with its final layout
+# netlist, the netlists of the patched RTL, release 1.3's and 1.4's bases,
+# the delivered base, the ECO revision and the 1,200 MHz revision with its
+# release 1.4 and final layouts
 LAYOUT = ["1_floorplan.odb", "1_floorplan.def", "2_place.odb", "2_place.def",
           "3_detail.odb", "3_detail.def", "4_cts.odb", "5_1_grt.odb", "5_route.odb",
           "6_final.odb", "final.def", "final.v", "final.gds"]
@@ -24,9 +25,11 @@ STAGES = {
     "reference": ["csb_port.v"],
     "frame_fix": FINAL,
     "config_type_fix": FINAL,
+    "replay_fix": FINAL,
     "eco": FINAL,
     "grade1200": LAYOUT,
     "grade1200_config_type": FINAL,
+    "grade1200_replay_fix": FINAL,
 }
 
 # GDS records whose payload is a time stamp: BGNLIB and BGNSTR

@@ -75,12 +75,28 @@ plusargs = ["+case=inside", "+case=outside", "+case=errors", "+case=cut", "+case
             "+case=adjacent", "+case=queue", "+case=link_reset", "+case=core_reset",
             "+case=gaps"]
 
+# The ring-count test writes BUF_COUNT with the ring empty, with frames
+# stored and after a drop at capture, and checks the buffer order on AR
+[[extra_bench]]
+top      = "csb_ring_count_tb"
+files    = ["tb/csb_ref_pkg.sv", "tb/csb_axi_mem.sv", "tb/csb_cam_driver.sv",
+            "tb/csb_link_sink.sv", "tb/csb_link_source.sv", "tb/csb_ring_count_tb.sv"]
+plusargs = ["+case=shrink", "+case=stored", "+case=drop", "+case=shrink_stored"]
+
+# The lineless-frame test puts the FE of a frame without lines at each cycle
+# before a due time, and runs frames without lines at FRAME_TIME 1 to 13
+[[extra_bench]]
+top      = "csb_lineless_frame_tb"
+files    = ["tb/csb_ref_pkg.sv", "tb/csb_axi_mem.sv", "tb/csb_cam_driver.sv",
+            "tb/csb_link_sink.sv", "tb/csb_link_source.sv", "tb/csb_lineless_frame_tb.sv"]
+plusargs = ["+case=sweep", "+case=short"]
+
 # ----------------------------------------------------------------------------
 # Frozen base
 # ----------------------------------------------------------------------------
 
 [frozen]
-start  = "build/config_type_fix/final.def"
+start  = "build/replay_fix/final.def"
 keep   = ["ports", "clock_tree", "logic", "placement", "pins", "outline"]
 except = ["m_axi_r*", "port_m_axi_r*"]
 reason = "the read-return pins move to the northern half of the east edge; the base names the buffer at each input pin and the hold delay cells behind it after the port (port_<port>, port_<port>_hold<k>), and of those only the read-return ports' buffers follow their pins and their hold cells are removed"

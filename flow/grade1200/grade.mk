@@ -5,10 +5,12 @@
 # Included after the layout stages. The revision runs the same stages in a
 # folder of its own, with its own period, budget and settings, by a make of
 # its own. Its layout is built from the netlist of the frozen RTL with the
-# frame-number patch alone, and the configuration-type ECO on that routed
-# layout, in a folder of its own, is its final layout.
+# frame-number patch alone, the configuration-type ECO on that routed layout
+# goes into a folder of its own, and the replay ECO on that one, in another
+# folder, is its final layout.
 GRADE_DIR        := build/grade1200
-GRADE_FIX_DIR    := build/grade1200_config_type
+GRADE_TYPE_DIR   := build/grade1200_config_type
+GRADE_FIX_DIR    := build/grade1200_replay_fix
 GRADE_CONFIG     := signoff/csb_port_1200.toml
 GRADE_PERIOD_PS  := 833
 GRADE_BUDGET_PS  := 515
@@ -18,7 +20,8 @@ GRADE_MAKE        = $(MAKE) --no-print-directory FLOW_DIR=$(GRADE_DIR) FLOW_REVI
                     FLOW_PERIOD_PS=$(GRADE_PERIOD_PS) AXI_DELAY_PS=$(GRADE_BUDGET_PS) \
                     SYNTH_DIR=$(FRAME_SYNTH_DIR) RTL_FILES="$(FRAME_RTL_FILES)" \
                     SYNTH_LIKE=build/synth/csb_port.choices FLOW_NETLIST=$(FRAME_NETLIST) \
-                    TYPE_START=$(GRADE_DIR)/6_final.odb TYPE_DIR=$(GRADE_FIX_DIR) \
+                    TYPE_START=$(GRADE_DIR)/6_final.odb TYPE_DIR=$(GRADE_TYPE_DIR) \
+                    REPLAY_START=$(GRADE_TYPE_DIR)/6_final.odb REPLAY_DIR=$(GRADE_FIX_DIR) \
                     DELIVERED_DIR=$(GRADE_FIX_DIR)
 
 # ----------------------------------------------------------------------------
