@@ -1,9 +1,10 @@
 --- a/rtl/csb_frame_table.sv
 +++ b/rtl/csb_frame_table.sv
-@@ -74,9 +74,15 @@
+@@ -74,9 +74,18 @@
    logic [3:0][4:0]           claim_ptr;
    logic [3:0][4:0]           claim_target;
    buffer_state_t [3:0]       claim_state;
++  logic [3:0]                capturing;
 +  logic [3:0]                replay_wrap;
 +  logic [3:0]                restart_pending;
 +  logic [3:0][4:0]           restart_buffer;
@@ -13,10 +14,21 @@
    // registered with its state, so a BUF_COUNT write cannot pair a buffer with the state of another.
 +  // The replay pointer must walk the same buffers, so each record keeps whether the capture
 +  // pointer wrapped after it, and a restart keeps the buffer at which the replay pointer jumps to 0.
++  // A claim restarted at buffer 0 would not see the previous frame's buffer, so the claim also
++  // waits while the camera's previous frame is being captured.
    always_comb begin
      for (int c = 0; c < 4; c++) begin
        claim_ptr[c] = ({1'b0, capture_ptr[c]} >= cfg_buf_count[c]) ? 5'd0 : capture_ptr[c];
-@@ -101,14 +107,15 @@
+@@ -91,7 +100,7 @@
+     end else begin
+       for (int c = 0; c < 4; c++) begin
+         claim_target[c] <= claim_ptr[c];
+-        claim_state[c]  <= buffer_state[c][claim_ptr[c]];
++        claim_state[c]  <= capturing[c] ? BUF_CAPTURING : buffer_state[c][claim_ptr[c]];
+         head_ready[c]   <= (buffer_state[c][replay_ptr[c]] == BUF_COMPLETE);
+       end
+     end
+@@ -101,14 +110,15 @@
    // Frame records
    // ----------------------------------------------------------------------------
  
@@ -35,15 +47,16 @@
    /* verilator lint_off UNUSEDSIGNAL */
    logic [63:0] table_a_rdata;
    logic [63:0] table_b_rdata;
-@@ -210,6 +217,7 @@
+@@ -210,6 +220,8 @@
        buffer_state      <= '0;
        capture_ptr       <= '0;
        replay_ptr        <= '0;
 +      restart_pending   <= '0;
++      capturing         <= '0;
        take_pending      <= '0;
        claim_priority    <= 4'b0001;
        claim_ack         <= '0;
-@@ -226,7 +234,10 @@
+@@ -226,13 +238,17 @@
        for (int c = 0; c < 4; c++) begin
          if (release_buffer[c]) begin
            buffer_state[c][replay_ptr[c]] <= BUF_FREE;
@@ -55,9 +68,18 @@
          end
        end
  
-@@ -286,6 +297,10 @@
+       case (op_state)
+         OP_IDLE: begin
+           if (done_valid) begin
++            capturing[done_camera] <= 1'b0;
+             op_camera <= done_camera;
+             op_buffer <= done_buffer;
+             op_lines  <= done_lines;
+@@ -285,7 +301,12 @@
+           capture_ptr[op_camera]             <= op_buffer;
            claim_ack[op_camera]               <= 1'b1;
            claim_ok[op_camera]                <= 1'b1;
++          capturing[op_camera]               <= 1'b1;
            op_state                           <= OP_SETTLE;
 +          if (op_buffer == 5'd0 && capture_ptr[op_camera] != 5'd0) begin
 +            restart_pending[op_camera] <= 1'b1;
@@ -66,7 +88,7 @@
          end
  
          OP_DONE_READ: begin
-@@ -294,7 +309,7 @@
+@@ -294,7 +315,7 @@
  
          OP_DONE_WRITE: begin
            buffer_state[op_camera][op_buffer] <= BUF_COMPLETE;
@@ -75,7 +97,7 @@
            ev_frame_captured[op_camera] <= 1'b1;
            op_state <= OP_SETTLE;
          end
-@@ -306,6 +321,7 @@
+@@ -306,6 +327,7 @@
          OP_TAKE_DATA: begin
            buffer_state[op_camera][op_buffer] <= BUF_REPLAYING;
            take_pending[op_camera]            <= take[op_camera];
@@ -83,7 +105,7 @@
            take_valid                         <= 1'b1;
            op_state                           <= OP_SETTLE;
          end
-@@ -322,18 +338,20 @@
+@@ -322,18 +344,20 @@
    // Record access and answers
    // ----------------------------------------------------------------------------
  

@@ -121,6 +121,7 @@ proc report_replay_timing {stage} {
   global reports_dir
   set endpoints {}
   foreach pattern {u_frame_table.replay_ptr* u_frame_table.replay_wrap* u_frame_table.restart_*
+                   u_frame_table.capturing* u_frame_table.claim_state*
                    u_repacer.g_channel*.u_channel.frame_state* u_repacer.g_channel*.u_channel.reset_on_take*} {
     foreach inst [get_cells -quiet $pattern] {
       set endpoints [concat $endpoints [get_pins -quiet "[get_full_name $inst]/D"]]
@@ -425,6 +426,47 @@ set claim_write [term claim_write $p AND3x1 replay_fix_claim_write [list \
 for {set c 0} {$c < $replay_cameras} {incr c} {
   set camera($c) [term camera_$c $p AND2x2 replay_fix_camera_$c [list \
     A [literal $table.op_camera\[1\] [expr {$c >> 1}] $p] B [literal $table.op_camera\[0\] [expr {$c & 1}] $p]]]
+}
+
+# ----------------------------------------------------------------------------
+# Frame table: claims wait while a frame is captured
+# ----------------------------------------------------------------------------
+
+# A flag per camera is set by the claim and cleared when the spill mover's
+# answer for the camera's frame is taken in OP_IDLE, and the registered state
+# of the claim's buffer reads CAPTURING while it is set.
+set done_accept [gate NOR4xp25 $vt replay_fix_done_accept $p [list \
+  A [value $table.op_state\[2\] $p] B [value $table.op_state\[1\] $p] C [value $table.op_state\[0\] $p] \
+  D [complement u_spill.u_writer.done_valid $p]]]
+for {set c 0} {$c < $replay_cameras} {incr c} {
+  set name replay_fix_c$c
+  set capturing_reg [new_register "$table.capturing\\\[$c\\\]\$_SDFFE_PP0P_" $p]
+  set capturing_low [pin_net $capturing_reg QN]
+  set capturing [gate INVx1 $vt ${name}_capturing $p [list A $capturing_low]]
+  set claimed  [gate AND2x2 $vt ${name}_claimed $p [list A $claim_write B $camera($c)]]
+  set answered [gate AND3x1 $vt ${name}_answered $p [list A $done_accept \
+    B [literal u_spill.u_writer.done_camera\[1\] [expr {$c >> 1}] $p] \
+    C [literal u_spill.u_writer.done_camera\[0\] [expr {$c & 1}] $p]]]
+  set still [gate NOR2x1 $vt ${name}_still $p [list A $capturing_low B $answered]]
+  set capturing_next [gate OA21x2 $vt ${name}_capturing_next $p [list A1 $claimed A2 $still B $no_reset]]
+  [$capturing_reg findITerm D] connect $capturing_next
+
+  # BUF_CAPTURING is state 1
+  foreach bit {0 1} {
+    set reg [register $table.claim_state\[[expr {2 * $c + $bit}]\]]
+    set old [pin_net $reg D]
+    [$reg findITerm D] disconnect
+    touch $old
+    if {$bit == 0} {
+      set state_next [gate AO21x1 $vt ${name}_claim_state_$bit [place_of $reg] [list \
+        A1 $capturing A2 $no_reset B $old]]
+    } else {
+      set state_next [gate AND2x2 $vt ${name}_claim_state_$bit [place_of $reg] [list A $old B $capturing_low]]
+    }
+    [$reg findITerm D] connect $state_next
+    touch $state_next
+    lappend changed_registers $reg
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -78,12 +78,14 @@ plusargs = ["+case=inside", "+case=outside", "+case=errors", "+case=cut", "+case
             "+case=gaps"]
 
 # The ring-count test writes BUF_COUNT with the ring empty, with frames
-# stored and after a drop at capture, and checks the buffer order on AR
+# stored, after a drop at capture, while a frame's writes are held and
+# around a refused claim, and checks the buffer order on AW and AR
 [[extra_bench]]
 top      = "csb_ring_count_tb"
 files    = ["tb/csb_ref_pkg.sv", "tb/csb_axi_mem.sv", "tb/csb_cam_driver.sv",
             "tb/csb_link_sink.sv", "tb/csb_link_source.sv", "tb/csb_ring_count_tb.sv"]
-plusargs = ["+case=shrink", "+case=stored", "+case=drop", "+case=shrink_stored"]
+plusargs = ["+case=shrink", "+case=stored", "+case=drop", "+case=shrink_stored", "+case=hold",
+            "+case=refused"]
 
 # The lineless-frame test puts the FE of a frame without lines at each cycle
 # before a due time, and runs frames without lines at FRAME_TIME 1 to 13
@@ -101,6 +103,10 @@ plusargs = ["+case=sweep", "+case=short"]
 start  = "build/grade1200_config_type/final.def"
 keep   = ["ports", "pins", "outline", "clock_tree", "placement"]
 except = [
+  "u_frame_table.capturing[0]$_SDFFE_PP0P_",
+  "u_frame_table.capturing[1]$_SDFFE_PP0P_",
+  "u_frame_table.capturing[2]$_SDFFE_PP0P_",
+  "u_frame_table.capturing[3]$_SDFFE_PP0P_",
   "u_frame_table.replay_wrap[0]$_DFFE_PP_",
   "u_frame_table.replay_wrap[1]$_DFFE_PP_",
   "u_frame_table.replay_wrap[2]$_DFFE_PP_",
@@ -198,7 +204,7 @@ except = [
   "remap21215",
   "remap21216",
 ]
-reason = "the replay ECO adds a wrap flag, a restart flag and a restart buffer for each camera to the frame table and a link-reset flag to each replay channel, each a new sink on an existing clk_core leaf; it moves or resizes no cell of the revision's release 1.4 layout and removes only the replay pointers' old next-state logic"
+reason = "the replay ECO adds a capture flag, a wrap flag, a restart flag and a restart buffer for each camera to the frame table and a link-reset flag to each replay channel, each a new sink on an existing clk_core leaf; it moves or resizes no cell of the revision's release 1.4 layout and removes only the replay pointers' old next-state logic"
 
 # ----------------------------------------------------------------------------
 # Goals

@@ -35,6 +35,9 @@ module csb_ring_count_tb;
   localparam int     SPREAD_MAX = 3000;
   localparam longint FRAME_LEAD = 200;
 
+  // Write responses of the held frame, counted from its FS, in core cycles
+  localparam longint HOLD_CYCLES = 3000;
+
   // Bench limits, in core cycles
   localparam longint  REGWEN_LIMIT  = 10_000;
   localparam longint  COUNTER_LIMIT = 10_000;
@@ -274,6 +277,9 @@ module csb_ring_count_tb;
   int written_buffers [$];
   int read_buffers    [$];
 
+  // Reference-model index of the frame whose write responses are held
+  int held_frame = -1;
+
   function automatic int buffer_of(input string channel, input logic [39:0] address);
     longint offset;
     longint pitch;
@@ -299,6 +305,10 @@ module csb_ring_count_tb;
     if (rst_core_n && m_axi_awvalid && m_axi_awready) begin
       buffer = buffer_of("AW", m_axi_awaddr);
       if (buffer >= 0) written_buffers.push_back(buffer);
+      if (held_frame >= 0 && !fr_complete[held_frame] && m_axi_awid == 4'(CAMERA) &&
+          m_axi_awaddr >= RING_BASE && m_axi_awaddr < RING_BASE + 40'(buf_lines * 8192))
+        miss($sformatf("AW: write at %h into buffer 0 while the held frame is capturing",
+                       m_axi_awaddr));
     end
     if (rst_core_n && m_axi_arvalid && m_axi_arready) begin
       buffer = buffer_of("AR", m_axi_araddr);
@@ -548,7 +558,7 @@ module csb_ring_count_tb;
     model::fb_begin();
     model::fb_line(LINE_DT, wc);
     fb_crc_bad[0] = crc_error;
-    void'(model::fb_send(CAMERA, 2'd0, crc_error ? EXP_DROP : EXP_CAPTURE));
+    void'(model::fb_send(CAMERA, 2'd0, (buffer < 0) ? EXP_DROP : EXP_CAPTURE));
   endfunction
 
   task automatic wait_camera();
@@ -575,6 +585,37 @@ module csb_ring_count_tb;
   task automatic send_dropped_frame();
     push_frame(core_edges + FRAME_LEAD, -1, 1);
     wait_camera();
+  endtask
+
+  // A good frame that the design must refuse at its FS
+  task automatic send_refused_frame();
+    push_frame(core_edges + FRAME_LEAD, -1, 0);
+    wait_camera();
+  endtask
+
+  // Both write responses of the frame are held from its FS for HOLD_CYCLES.
+  // The payload burst's response is held, and the header's waits behind it,
+  // because responses of one ID return in order.
+  task automatic send_held_frame(input int buffer);
+    longint fs_edge;
+    int     headers;
+    fs_edge = core_edges + FRAME_LEAD;
+    u_mem.bhold_addr[CAMERA]  = longint'({24'h0, RING_BASE}) + longint'(buffer * buf_lines) * 8192;
+    u_mem.bhold_cycle[CAMERA] = u_mem.cycle + FRAME_LEAD + HOLD_CYCLES;
+    headers = written_buffers.size();
+    push_frame(fs_edge, buffer, 0);
+    held_frame = frame_used - 1;
+    wait_camera();
+    while (written_buffers.size() == headers && core_edges < fs_edge + HOLD_CYCLES)
+      @(negedge clk_core);
+    if (written_buffers.size() == headers)
+      miss($sformatf("bench: no line header written for the held frame in %0d core cycles",
+                     HOLD_CYCLES));
+  endtask
+
+  task automatic expect_held(input string phase);
+    if (fr_complete[held_frame])
+      miss($sformatf("bench: %s, the held frame's write responses have already returned", phase));
   endtask
 
   // Frames already sent by the camera must reach link_tx within a few
@@ -714,6 +755,53 @@ module csb_ring_count_tb;
     judge(0, 0, SHORT_FRAME_TIME);
   endtask
 
+  // Frame B's write responses are held over a BUF_COUNT write to 1 and the
+  // FS of frame C. C's claim is answered only after B's last response, so B
+  // completes in buffer 1 and C goes to buffer 0 of the one-buffer ring.
+  task automatic run_hold();
+    configure(2, 4, SHORT_FRAME_TIME);
+    start_replay();
+    send_frames('{0}, CLOSE_MIN, CLOSE_MAX);
+    wait_replayed(1, SHORT_FRAME_TIME, "frame A at BUF_COUNT 4");
+    stop_replay("after frame A");
+    send_held_frame(1);
+    set_count(1, "BUF_COUNT 4 to 1 with responses held");
+    expect_held("after the BUF_COUNT write");
+    send_frames('{0}, CLOSE_MIN, CLOSE_MAX);
+    expect_held("after frame C");
+    poll_counter(C_CAPTURED, 3, "frames B and C after the responses return");
+    expect_counter(C_CAPDROP, 0, "frames B and C", cap_drops);
+    start_replay();
+    wait_replayed(3, SHORT_FRAME_TIME, "frames B and C at BUF_COUNT 1");
+    send_frames('{0, 0, 0}, SPREAD_MIN, SPREAD_MAX);
+    wait_replayed(6, SHORT_FRAME_TIME, "three new frames at BUF_COUNT 1");
+    judge(0, 0, SHORT_FRAME_TIME);
+  endtask
+
+  // Frame B finds buffer 0 still holding frame A and is refused, which
+  // moves no pointer, so frame C goes to buffer 1 once BUF_COUNT is 2
+  task automatic run_refused();
+    configure(2, 4, SHORT_FRAME_TIME);
+    send_frames('{0}, CLOSE_MIN, CLOSE_MAX);
+    poll_counter(C_CAPTURED, 1, "frame A stored at BUF_COUNT 4");
+    set_count(1, "BUF_COUNT 4 to 1");
+    send_refused_frame();
+    poll_counter(C_CAPDROP, 1, "frame B at BUF_COUNT 1");
+    set_count(2, "BUF_COUNT 1 to 2");
+
+    // The refused claim left the capture pointer at buffer 1, inside the
+    // ring again, where the write of 1 had moved the model's pointer to 0
+    ring_ptr[CAMERA] = 1;
+
+    send_frames('{1}, CLOSE_MIN, CLOSE_MAX);
+    poll_counter(C_CAPTURED, 2, "frame C at BUF_COUNT 2");
+    start_replay();
+    wait_replayed(2, SHORT_FRAME_TIME, "stored frames A and C");
+    send_frames('{0, 1, 0, 1}, SPREAD_MIN, SPREAD_MAX);
+    wait_replayed(6, SHORT_FRAME_TIME, "four new frames at BUF_COUNT 2");
+    judge(1, 0, SHORT_FRAME_TIME);
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -745,6 +833,8 @@ module csb_ring_count_tb;
       "stored":        run_stored();
       "drop":          run_drop();
       "shrink_stored": run_shrink_stored();
+      "hold":          run_hold();
+      "refused":       run_refused();
       default:         miss($sformatf("bench: unknown case %s", test_case));
     endcase
     reached_end = 1;
