@@ -405,6 +405,11 @@ above 32 is discarded with ERR_CODE 0x04. A CFG write that sets capture enable w
 VC of another camera whose capture is enabled is discarded with ERR_CODE 0x05. BUF_LINES = 0
 is accepted, and then every frame with a line is dropped as overlong.
 
+BUF_COUNT may be written while frames are stored, and they replay in capture order. A claim
+whose capture pointer lies at or beyond BUF_COUNT uses buffer 0. The replay pointer follows the
+capture pointer's buffers, and moves to buffer 0 once it has passed every frame stored before
+that claim (specification, section 5.2). A LINE_TIME or FRAME_TIME of 0 acts as 1.
+
 6.4 Commands
 ~~~~~~~~~~~~
 
@@ -497,6 +502,8 @@ counter increment and read in one cycle       the read returns the value before 
 two events of one counter in one cycle        both counted
 two cameras claim the frame table at once     both served in a free order, each from its own ring, so both frames are captured
 claim and release of one buffer at once       the claim sees the buffer FREE or not, order free
+BUF_COUNT write and a claim in one cycle      the claim uses the old or the new count, order free, and frames replay in capture order either way
+BUF_COUNT write and a last write response     the capture pointer advances with the old or the new count, order free, and frames replay in capture order either way
 configuration write and read to one register  cannot meet, commands run one at a time in arrival order, so a read after a write returns the written value or, if the write was discarded, the old one
 error and CLEAR_ERR                           cannot meet, both come from commands, in arrival order
 two channels' lines due at once               round-robin by whole line, order between them free
