@@ -24,7 +24,10 @@ functional ECO of release 1.3 (section 7.11 of the specification), which worked 
 the plan, the patch, the pin ECO script, the sign-off configurations and the make graph. Rows
 C1 to C4 come from a review of the configuration-type ECO of release 1.4, which worked it
 through the plan, the capture unit's RTL, the make fragments, the sign-off configurations and
-the specification.
+the specification. Rows V1 to V4 come from a review of the replay ECO of release 1.5, given
+the requirements and the plan with the change alone, which searched the ring rule with a
+model of one camera at BUF_COUNT 1 to 4 and worked the rule for frames without lines cycle
+by cycle.
 
 +---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
 | Finding | Failing case                               | Severity | Fix or reason for none                     | Covering test or run           | Status |
@@ -298,4 +301,29 @@ the specification.
 |         | built on an FS after the reset pass on the |          | the specification takes is sent, CFG is    | the RTL with both patches, run |        |
 |         | old and the fixed design alike.            |          | written again, and the next frame with a   | r28                            |        |
 |         |                                            |          | DT 0x39 packet must be captured clean.     |                                |        |
++---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
+| V1      | BUF_COUNT 4 to 1 while frame B's write     | high     | A flag per camera is set by the claim and  | ring-count test, case hold:    | closed |
+|         | responses are outstanding in buffer 1, and |          | cleared when the frame's last write        | fails on the patch without the |        |
+|         | frame C's FS during the hold. C's claim is |          | response is taken, and a claim waits while | flag, passes with it on the    |        |
+|         | restarted at buffer 0, finds it FREE and   |          | it is set, also when restarted at buffer 0 | RTL and both routed netlists,  |        |
+|         | is answered at once, the restart is        |          | (specification, section 5.2).              | run r31                        |        |
+|         | recorded at buffer 1, the replay pointer   |          |                                            |                                |        |
+|         | jumps to 0, and B is never replayed.       |          |                                            |                                |        |
++---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
+| V2      | The plan did not say what a refused claim  | medium   | A refused claim moves no pointer and       | ring-count test, case refused, | closed |
+|         | does. With BUF_COUNT 4 to 1 and buffer 0   |          | records nothing, as the design does        | run r31                        |        |
+|         | COMPLETE, a refused claim that recorded a  |          | (specification, section 5.2).              |                                |        |
+|         | restart or moved the capture pointer would |          |                                            |                                |        |
+|         | make the replay pointer wait at a FREE     |          |                                            |                                |        |
+|         | buffer or skip a stored frame.             |          |                                            |                                |        |
++---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
+| V3      | FRAME_TIME 0 was accepted and undefined,   | low      | LINE_TIME and FRAME_TIME of 0 act as 1, as | no test at 0; the lineless-    | open   |
+|         | so a frame without lines had no next due   |          | the design does (interface, section 6.3).  | frame test runs FRAME_TIME 1   |        |
+|         | time to start at.                          |          | No test at 0 was added.                    | to 13, run r31                 |        |
++---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
+| V4      | A BUF_COUNT write and a claim or a last    | low      | The order is free and frames replay in     | no test hits the cycle; the    | open   |
+|         | write response in one cycle: the claim or  |          | capture order either way (interface,       | review's search of both orders |        |
+|         | the step uses the old or the new count, so |          | section 7).                                |                                |        |
+|         | a frame's buffer depends on a one-cycle    |          |                                            |                                |        |
+|         | race.                                      |          |                                            |                                |        |
 +---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+

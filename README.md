@@ -48,6 +48,20 @@ note doc/eco.rst. The RTL is frozen at commit 29e6414; make applies the two
 patches in eco/ to copies of it, and the release base that the functional
 ECOs start from is still synthesized from the frozen RTL.
 
+**Release 1.5, in work.** A third RTL patch keeps the replay pointer on the capture
+pointer's buffers across a BUF_COUNT write, makes a claim restarted at buffer 0 wait for the
+previous frame, and lets a frame without lines start at the next due time when a due time
+falls during its take (specification, sections 5.2, 5.5 and 7.13). It goes into all three
+databases as one functional ECO (eco/replay_fix.tcl): 294 cells added and 53 removed on the
+base (0.44%), 283 and 62 on `csb_port-1200` (0.43%), and the pin ECO unchanged on the new
+base (2.79%). One `make signoff` of the work build at commit a259cff gave SIGNOFF PASS for
+all three revisions, and every own check passed, the ring-count and lineless-frame tests on
+each routed netlist at its own period among them (run r31). The release run from a fresh
+clone, the hand-off views, the layout pictures and the release notes of 1.5 are not yet made,
+so the table below is still release 1.4's. The mutant check leaves a survivor in camera 2's
+capture flag, which the one-camera `hold` case does not reach, and design review rows V3
+(FRAME_TIME 0) and V4 (a BUF_COUNT write meeting a claim in one cycle) have no test.
+
 ## Targets and results
 
 The following table compares the specification's targets with the figures of
