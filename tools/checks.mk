@@ -262,7 +262,7 @@ define config_type_runs
 	  $(CHECK_SIM) -f $(CHECKS_DIR)/config_type_$(1).f --top csb_config_type_tb $(3) \
 	    +case=$$case +period_ns=$(CHECK_PERIOD_NS) > $$log 2>&1; \
 	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then verdict=pass; else verdict=FAIL; failed="$$failed $$case"; fi; \
-	  summary=$$(grep -h '^config type: case' $$log | tail -n 1 | sed 's/^config type: case [a-z_]*, //'); \
+	  summary=$$(grep -h '^config type: case' $$log | tail -n 1 | sed 's/^config type: case [a-z0-9_]*, //'); \
 	  echo "config type $(1) $$case at $(CHECK_PERIOD_NS) ns: $$verdict in $$(( $$(date +%s) - start )) s, $${summary:-no summary}"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "config type $(1): FAIL in$$failed, logs in $(CHECK_LOGS)"; exit 1; fi
@@ -280,7 +280,7 @@ config-type-netlist: $(CELL_MODELS) $(CHECK_NETLIST) $(MACRO_MODELS) $(CONFIG_TY
 
 RING_COUNT_BENCH      = tb/csb_ref_pkg.sv tb/csb_axi_mem.sv tb/csb_cam_driver.sv \
                         tb/csb_link_sink.sv tb/csb_link_source.sv tb/csb_ring_count_tb.sv
-RING_COUNT_CASES      = shrink stored drop shrink_stored hold refused
+RING_COUNT_CASES      = shrink stored drop shrink_stored hold hold_camera2 refused
 LINELESS_FRAME_BENCH  = tb/csb_ref_pkg.sv tb/csb_axi_mem.sv tb/csb_cam_driver.sv \
                         tb/csb_link_sink.sv tb/csb_link_source.sv tb/csb_lineless_frame_tb.sv
 LINELESS_FRAME_CASES  = sweep short
@@ -302,7 +302,7 @@ define directed_runs
 	  $(CHECK_SIM) -f $(CHECKS_DIR)/$(1)_$(5).f --top $(2) $(7) \
 	    +case=$$case +period_ns=$(CHECK_PERIOD_NS) > $$log 2>&1; \
 	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then verdict=pass; else verdict=FAIL; failed="$$failed $$case"; fi; \
-	  summary=$$(grep -h '^$(subst _, ,$(1)): case' $$log | tail -n 1 | sed 's/^$(subst _, ,$(1)): case [a-z_]*, //'); \
+	  summary=$$(grep -h '^$(subst _, ,$(1)): case' $$log | tail -n 1 | sed 's/^$(subst _, ,$(1)): case [a-z0-9_]*, //'); \
 	  echo "$(subst _, ,$(1)) $(5) $$case at $(CHECK_PERIOD_NS) ns: $$verdict in $$(( $$(date +%s) - start )) s, $${summary:-no summary}"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "$(subst _, ,$(1)) $(5): FAIL in$$failed, logs in $(CHECK_LOGS)"; exit 1; fi
