@@ -12,8 +12,9 @@ module csb_ring_count_tb;
   // Settings
   // ==========================================================================
 
-  // Camera 0 alone, input and output VC 0
-  localparam int          CAMERA    = 0;
+  // One camera alone, input and output VC 0. Camera 0 unless the case
+  // names another.
+  int                     camera    = 0;
   localparam logic [39:0] RING_BASE = 40'h10_0000_0000;
   localparam logic [31:0] CFG_VALUE = 32'h0000_0001;
 
@@ -289,7 +290,7 @@ module csb_ring_count_tb;
     if (address[12:0] != 13'h1000) return -1;
     if (offset < 0 || offset >= 32 * pitch) begin
       miss($sformatf("%s: line header at %h lies outside camera %0d's ring", channel, address,
-                     CAMERA));
+                     camera));
       return -1;
     end
     line = int'((offset % pitch) / 8192);
@@ -305,7 +306,7 @@ module csb_ring_count_tb;
     if (rst_core_n && m_axi_awvalid && m_axi_awready) begin
       buffer = buffer_of("AW", m_axi_awaddr);
       if (buffer >= 0) written_buffers.push_back(buffer);
-      if (held_frame >= 0 && !fr_complete[held_frame] && m_axi_awid == 4'(CAMERA) &&
+      if (held_frame >= 0 && !fr_complete[held_frame] && m_axi_awid == 4'(camera) &&
           m_axi_awaddr >= RING_BASE && m_axi_awaddr < RING_BASE + 40'(buf_lines * 8192))
         miss($sformatf("AW: write at %h into buffer 0 while the held frame is capturing",
                        m_axi_awaddr));
@@ -471,7 +472,7 @@ module csb_ring_count_tb;
 
   task automatic expect_counter(input int index, input int wanted, input string phase,
                                 output logic [31:0] value);
-    read_register(cam_addr(CAMERA, R_CNT0 + index), value);
+    read_register(cam_addr(camera, R_CNT0 + index), value);
     if (value != 32'(wanted))
       miss($sformatf("%s: %s reads %0d, expected %0d", phase, counter_name(index), value, wanted));
   endtask
@@ -487,10 +488,10 @@ module csb_ring_count_tb;
     logic [31:0] value;
     longint deadline;
     deadline = core_edges + COUNTER_LIMIT;
-    read_register(cam_addr(CAMERA, R_CNT0 + index), value);
+    read_register(cam_addr(camera, R_CNT0 + index), value);
     while (value != 32'(wanted) && core_edges < deadline) begin
       core_cycles(POLL_CYCLES);
-      read_register(cam_addr(CAMERA, R_CNT0 + index), value);
+      read_register(cam_addr(camera, R_CNT0 + index), value);
     end
     if (value != 32'(wanted))
       miss($sformatf("%s: %s reads %0d after %0d core cycles, expected %0d", phase,
@@ -499,13 +500,13 @@ module csb_ring_count_tb;
 
   task automatic configure(input int lines, input int count, input longint frame_time);
     buf_lines = lines;
-    write_register(cam_addr(CAMERA, R_RING_LO), RING_BASE[31:0]);
-    write_register(cam_addr(CAMERA, R_RING_HI), {24'h0, RING_BASE[39:32]});
-    write_register(cam_addr(CAMERA, R_LINES), 32'(lines));
-    write_register(cam_addr(CAMERA, R_COUNT), 32'(count));
-    write_register(cam_addr(CAMERA, R_LTIME), 32'(LINE_TIME));
-    write_register(cam_addr(CAMERA, R_FTIME), 32'(frame_time));
-    write_register(cam_addr(CAMERA, R_CFG), CFG_VALUE);
+    write_register(cam_addr(camera, R_RING_LO), RING_BASE[31:0]);
+    write_register(cam_addr(camera, R_RING_HI), {24'h0, RING_BASE[39:32]});
+    write_register(cam_addr(camera, R_LINES), 32'(lines));
+    write_register(cam_addr(camera, R_COUNT), 32'(count));
+    write_register(cam_addr(camera, R_LTIME), 32'(LINE_TIME));
+    write_register(cam_addr(camera, R_FTIME), 32'(frame_time));
+    write_register(cam_addr(camera, R_CFG), CFG_VALUE);
     expect_no_error("configuration");
   endtask
 
@@ -514,22 +515,22 @@ module csb_ring_count_tb;
   // ==========================================================================
 
   task automatic start_replay();
-    write_register(cam_addr(CAMERA, R_CMD), {26'h0, CMD_START});
+    write_register(cam_addr(camera, R_CMD), {26'h0, CMD_START});
   endtask
 
   task automatic stop_replay(input string phase);
     logic [31:0] value;
     longint deadline;
-    write_register(cam_addr(CAMERA, R_CMD), {26'h0, CMD_STOP});
+    write_register(cam_addr(camera, R_CMD), {26'h0, CMD_STOP});
     deadline = core_edges + REGWEN_LIMIT;
-    read_register(cam_addr(CAMERA, R_REGWEN), value);
+    read_register(cam_addr(camera, R_REGWEN), value);
     while (value != 32'h1 && core_edges < deadline) begin
       core_cycles(POLL_CYCLES);
-      read_register(cam_addr(CAMERA, R_REGWEN), value);
+      read_register(cam_addr(camera, R_REGWEN), value);
     end
     if (value != 32'h1)
       miss($sformatf("%s: REGWEN reads %h %0d core cycles after STOP", phase, value, REGWEN_LIMIT));
-    m_replaying[CAMERA] = 0;
+    m_replaying[camera] = 0;
   endtask
 
   // The reference model wraps its capture pointer only when a frame
@@ -537,12 +538,12 @@ module csb_ring_count_tb;
   // buffer 0 here, where the next claim must go.
   task automatic set_count(input int count, input string phase);
     logic [31:0] value;
-    write_register(cam_addr(CAMERA, R_COUNT), 32'(count));
-    read_register(cam_addr(CAMERA, R_COUNT), value);
+    write_register(cam_addr(camera, R_COUNT), 32'(count));
+    read_register(cam_addr(camera, R_COUNT), value);
     if (value != 32'(count))
       miss($sformatf("%s: BUF_COUNT reads %0d after %0d was written", phase, value, count));
     expect_no_error(phase);
-    if (ring_ptr[CAMERA] >= count) ring_ptr[CAMERA] = 0;
+    if (ring_ptr[camera] >= count) ring_ptr[camera] = 0;
   endtask
 
   // ==========================================================================
@@ -554,15 +555,15 @@ module csb_ring_count_tb;
     wc = FIRST_WC + WC_STEP * frame_wc.size();
     frame_wc.push_back(wc);
     frame_buffer.push_back(buffer);
-    model::cam_wait_edge(CAMERA, fs_edge);
+    model::cam_wait_edge(camera, fs_edge);
     model::fb_begin();
     model::fb_line(LINE_DT, wc);
     fb_crc_bad[0] = crc_error;
-    void'(model::fb_send(CAMERA, 2'd0, (buffer < 0) ? EXP_DROP : EXP_CAPTURE));
+    void'(model::fb_send(camera, 2'd0, (buffer < 0) ? EXP_DROP : EXP_CAPTURE));
   endfunction
 
   task automatic wait_camera();
-    while (cam_q[CAMERA].size() != 0) @(negedge clk_core);
+    while (cam_q[camera].size() != 0) @(negedge clk_core);
     core_cycles(100);
   endtask
 
@@ -600,8 +601,8 @@ module csb_ring_count_tb;
     longint fs_edge;
     int     headers;
     fs_edge = core_edges + FRAME_LEAD;
-    u_mem.bhold_addr[CAMERA]  = longint'({24'h0, RING_BASE}) + longint'(buffer * buf_lines) * 8192;
-    u_mem.bhold_cycle[CAMERA] = u_mem.cycle + FRAME_LEAD + HOLD_CYCLES;
+    u_mem.bhold_addr[camera]  = longint'({24'h0, RING_BASE}) + longint'(buffer * buf_lines) * 8192;
+    u_mem.bhold_cycle[camera] = u_mem.cycle + FRAME_LEAD + HOLD_CYCLES;
     headers = written_buffers.size();
     push_frame(fs_edge, buffer, 0);
     held_frame = frame_used - 1;
@@ -791,7 +792,7 @@ module csb_ring_count_tb;
 
     // The refused claim left the capture pointer at buffer 1, inside the
     // ring again, where the write of 1 had moved the model's pointer to 0
-    ring_ptr[CAMERA] = 1;
+    ring_ptr[camera] = 1;
 
     send_frames('{1}, CLOSE_MIN, CLOSE_MAX);
     poll_counter(C_CAPTURED, 2, "frame C at BUF_COUNT 2");
@@ -834,6 +835,10 @@ module csb_ring_count_tb;
       "drop":          run_drop();
       "shrink_stored": run_shrink_stored();
       "hold":          run_hold();
+      "hold_camera2": begin
+        camera = 2;
+        run_hold();
+      end
       "refused":       run_refused();
       default:         miss($sformatf("bench: unknown case %s", test_case));
     endcase
