@@ -90,7 +90,7 @@ plusargs = ["+case=shrink", "+case=stored", "+case=drop", "+case=shrink_stored",
             "+case=refused"]
 
 # The lineless-frame test puts the FE of a frame without lines at each cycle
-# before a due time, and runs frames without lines at FRAME_TIME 1 to 13
+# before a due time, and runs frames without lines at FRAME_TIME 0 to 13
 [[extra_bench]]
 top      = "csb_lineless_frame_tb"
 files    = ["tb/csb_ref_pkg.sv", "tb/csb_axi_mem.sv", "tb/csb_cam_driver.sv",

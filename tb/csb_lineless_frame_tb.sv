@@ -28,7 +28,7 @@ module csb_lineless_frame_tb;
   localparam longint FE_AFTER_FS      = 30;
 
   // Short frame times, each with its own batch of frames
-  localparam int     SHORT_FIRST   = 1;
+  localparam int     SHORT_FIRST   = 0;
   localparam int     SHORT_LAST    = 13;
   localparam int     SHORT_FRAMES  = 20;
   localparam longint SHORT_SPACING = 400;
