@@ -280,7 +280,7 @@ config-type-netlist: $(CELL_MODELS) $(CHECK_NETLIST) $(MACRO_MODELS) $(CONFIG_TY
 
 RING_COUNT_BENCH      = tb/csb_ref_pkg.sv tb/csb_axi_mem.sv tb/csb_cam_driver.sv \
                         tb/csb_link_sink.sv tb/csb_link_source.sv tb/csb_ring_count_tb.sv
-RING_COUNT_CASES      = shrink stored drop shrink_stored hold hold_camera2 refused
+RING_COUNT_CASES      = shrink stored drop shrink_stored hold hold_camera2 refused race
 LINELESS_FRAME_BENCH  = tb/csb_ref_pkg.sv tb/csb_axi_mem.sv tb/csb_cam_driver.sv \
                         tb/csb_link_sink.sv tb/csb_link_source.sv tb/csb_lineless_frame_tb.sv
 LINELESS_FRAME_CASES  = sweep short
