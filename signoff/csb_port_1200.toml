@@ -80,14 +80,14 @@ plusargs = ["+case=inside", "+case=outside", "+case=errors", "+case=cut", "+case
 # The ring-count test writes BUF_COUNT with the ring empty, with frames
 # stored, after a drop at capture, while a frame's writes are held and
 # around a refused claim, and checks the buffer order on AW and AR. The
-# held case runs on camera 0 and again on camera 2.
+# held case runs on camera 0 and again on camera 2. The race case sweeps a
+# claim and a last write response across a BUF_COUNT write, cycle by cycle.
 [[extra_bench]]
 top      = "csb_ring_count_tb"
 files    = ["tb/csb_ref_pkg.sv", "tb/csb_axi_mem.sv", "tb/csb_cam_driver.sv",
             "tb/csb_link_sink.sv", "tb/csb_link_source.sv", "tb/csb_ring_count_tb.sv"]
 plusargs = ["+case=shrink", "+case=stored", "+case=drop", "+case=shrink_stored", "+case=hold",
-            "+case=hold_camera2",
-            "+case=refused"]
+            "+case=hold_camera2", "+case=refused", "+case=race"]
 
 # The lineless-frame test puts the FE of a frame without lines at each cycle
 # before a due time, and runs frames without lines at FRAME_TIME 0 to 13

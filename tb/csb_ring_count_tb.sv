@@ -39,12 +39,23 @@ module csb_ring_count_tb;
   // Write responses of the held frame, counted from its FS, in core cycles
   localparam longint HOLD_CYCLES = 3000;
 
+  // Race sweeps: FS of the raced frame from the start of the BUF_COUNT
+  // write, and the held frame's last write response from its FS, in core
+  // cycles, one offset per step
+  localparam longint RACE_WRITE_AT    = 600;
+  localparam int     RACE_STEPS       = 24;
+  localparam longint RACE_FS_FIRST    = 404;
+  localparam int     RACE_FS_STRIDE   = 2;
+  localparam longint RACE_HOLD_FIRST  = 356;
+  localparam int     RACE_HOLD_STRIDE = 5;
+
   // Bench limits, in core cycles
   localparam longint  REGWEN_LIMIT  = 10_000;
   localparam longint  COUNTER_LIMIT = 10_000;
   localparam longint  POLL_CYCLES   = 200;
   localparam longint  NEVER         = 64'h7FFF_FFFF_FFFF_FFFF;
   localparam realtime LIMIT_NS      = 200_000.0;
+  localparam realtime RACE_LIMIT_NS = 2_000_000.0;
 
   // ==========================================================================
   // Clocks and plusargs
@@ -281,6 +292,14 @@ module csb_ring_count_tb;
   // Reference-model index of the frame whose write responses are held
   int held_frame = -1;
 
+  // The next frame's first write on AW must go to one of race_choices,
+  // which then sets the frame's buffer and the model's ring pointer
+  bit     race_pending = 0;
+  int     race_frame   = -1;
+  int     race_choices [$];
+  int     race_claimed [$];
+  longint b_edge       = 0;
+
   function automatic int buffer_of(input string channel, input logic [39:0] address);
     longint offset;
     longint pitch;
@@ -303,6 +322,22 @@ module csb_ring_count_tb;
   always @(posedge clk_core) begin
     int buffer;
     core_edges++;
+    if (rst_core_n && m_axi_bvalid && m_axi_bready && m_axi_bid == 4'(camera))
+      b_edge = core_edges;
+    if (rst_core_n && m_axi_awvalid && m_axi_awready && race_pending &&
+        m_axi_awid == 4'(camera)) begin
+      race_pending = 0;
+      buffer = int'((longint'({24'h0, m_axi_awaddr}) - longint'({24'h0, RING_BASE})) /
+                    (longint'(buf_lines) * 8192));
+      if (buffer inside {race_choices}) begin
+        ring_ptr[camera]         = buffer;
+        frame_buffer[race_frame] = buffer;
+        race_claimed.push_back(buffer);
+      end
+      else
+        miss($sformatf("AW: raced frame written to buffer %0d, allowed are%s", buffer,
+                       list_of(race_choices)));
+    end
     if (rst_core_n && m_axi_awvalid && m_axi_awready) begin
       buffer = buffer_of("AW", m_axi_awaddr);
       if (buffer >= 0) written_buffers.push_back(buffer);
@@ -803,6 +838,101 @@ module csb_ring_count_tb;
     judge(1, 0, SHORT_FRAME_TIME);
   endtask
 
+  // The capture pointer is brought to the target at BUF_COUNT 4, and the
+  // ring is left empty with replay stopped
+  task automatic move_pointer(input int target, input string phase);
+    int buffers [$];
+    int sent;
+    sent = replayed_frames.size();
+    for (int b = ring_ptr[camera]; b != target; b = (b + 1) % 4) buffers.push_back(b);
+    if (buffers.size() == 0) return;
+    send_frames(buffers, CLOSE_MIN, CLOSE_MAX);
+    start_replay();
+    wait_replayed(sent + buffers.size(), SHORT_FRAME_TIME, phase);
+    stop_replay(phase);
+  endtask
+
+  // A BUF_COUNT write of 4 to 2 meets the claim of a frame at buffer 2,
+  // which goes to buffer 2 by the old count or to buffer 0 by the new one
+  task automatic race_claim(input longint offset);
+    string  phase;
+    int     sent;
+    longint start;
+    phase = $sformatf("claim race at FS offset %0d", offset);
+    move_pointer(2, phase);
+    sent  = replayed_frames.size();
+    start = core_edges;
+    race_choices = '{2, 0};
+    race_frame   = frame_wc.size();
+    race_pending = 1;
+    ring_floor[camera] = 4;
+    push_frame(start + FRAME_LEAD + offset, 2, 0);
+    to_core_edge(start + RACE_WRITE_AT);
+    write_register(cam_addr(camera, R_COUNT), 32'd2);
+    wait_camera();
+    if (race_pending) miss($sformatf("%s: the raced frame wrote nothing", phase));
+    race_pending = 0;
+    start_replay();
+    wait_replayed(sent + 1, SHORT_FRAME_TIME, phase);
+    stop_replay(phase);
+    ring_floor[camera] = 0;
+    set_count(4, phase);
+  endtask
+
+  // A BUF_COUNT write of 4 to 2 meets the last write response of the frame
+  // in buffer 1, which steps the capture pointer to 2 by the old count or to
+  // 0 by the new one. The next frame goes to buffer 0 either way, and replay
+  // stays in capture order.
+  task automatic race_done(input longint offset, inout int response_after [$]);
+    string  phase;
+    int     sent;
+    int     frame;
+    longint start;
+    longint write_edge;
+    phase = $sformatf("response race at hold offset %0d", offset);
+    move_pointer(1, phase);
+    sent  = replayed_frames.size();
+    start = core_edges;
+    u_mem.bhold_addr[camera]  = longint'({24'h0, RING_BASE}) + longint'(buf_lines) * 8192;
+    u_mem.bhold_cycle[camera] = u_mem.cycle + FRAME_LEAD + offset;
+    push_frame(start + FRAME_LEAD, 1, 0);
+    frame = frame_used - 1;
+    to_core_edge(start + RACE_WRITE_AT);
+    write_register(cam_addr(camera, R_COUNT), 32'd2);
+    write_edge = core_edges;
+    wait_camera();
+    while (!fr_complete[frame] && core_edges < start + COUNTER_LIMIT) @(negedge clk_core);
+    if (!fr_complete[frame]) miss($sformatf("%s: the held frame never completed", phase));
+    response_after.push_back(int'(b_edge - write_edge));
+    race_choices = '{0};
+    race_frame   = frame_wc.size();
+    race_pending = 1;
+    send_frames('{0}, CLOSE_MIN, CLOSE_MAX);
+    if (race_pending) miss($sformatf("%s: the next frame wrote nothing", phase));
+    race_pending = 0;
+    start_replay();
+    wait_replayed(sent + 2, SHORT_FRAME_TIME, phase);
+    stop_replay(phase);
+    set_count(4, phase);
+  endtask
+
+  // Both sweeps, one offset per step, and the claim sweep must see both
+  // outcomes
+  task automatic run_race();
+    int response_after [$];
+    configure(2, 4, SHORT_FRAME_TIME);
+    for (int i = 0; i < RACE_STEPS; i++)
+      race_claim(RACE_FS_FIRST + longint'(i * RACE_FS_STRIDE));
+    if (!(2 inside {race_claimed}) || !(0 inside {race_claimed}))
+      miss($sformatf("claim race: raced frames went to buffers%s, both 2 and 0 are due",
+                     list_of(race_claimed)));
+    for (int i = 0; i < RACE_STEPS; i++)
+      race_done(RACE_HOLD_FIRST + longint'(i * RACE_HOLD_STRIDE), response_after);
+    $display("ring count: race, raced frames in buffers%s, last responses at%s core cycles from the write",
+             list_of(race_claimed), list_of(response_after));
+    judge(0, 0, SHORT_FRAME_TIME);
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -840,6 +970,7 @@ module csb_ring_count_tb;
         run_hold();
       end
       "refused":       run_refused();
+      "race":          run_race();
       default:         miss($sformatf("bench: unknown case %s", test_case));
     endcase
     reached_end = 1;
@@ -847,7 +978,8 @@ module csb_ring_count_tb;
   end
 
   initial begin
-    #(LIMIT_NS);
+    #1;
+    #((test_case == "race") ? RACE_LIMIT_NS : LIMIT_NS);
     miss($sformatf("watchdog: still running after %0.0f ns", LIMIT_NS));
     finish_run();
   end
