@@ -66,7 +66,7 @@ link_rx_valid  in   1      clk_link   1.6 ns            word valid
 link_rx_sot    in   1      clk_link   1.6 ns            first word of a packet
 link_rx_ready  out  1      clk_link   1.6 ns            word ready, from a flip-flop
 scan_in        in   16     core/link  470 ps            chain inputs, chains 0 to 14 on clk_core, 15 on clk_link
-scan_out       out  16     core/link  470 ps            chain outputs, 0 in functional mode
+scan_out       out  16     core/link  470 ps            chain outputs, each following the last flip-flop of its chain in functional mode too (0 in the RTL)
 scan_en        in   1      clk_core   470 ps            scan shift enable, also the clock gates' test enable
 test_mode      in   1      clk_core   470 ps            1 selects the reset ports in place of the synchronizers
 =============  ===  =====  =========  ================  ===========================================================
@@ -89,10 +89,13 @@ example to pace R beats to the line store's write rate.
 1.3 Ports in reset
 ~~~~~~~~~~~~~~~~~~
 
-While ``rst_core_n`` is asserted, every AXI4 VALID and READY output is 0 and camera words are
-ignored. While either reset is asserted, ``link_tx_valid`` and ``link_rx_ready`` are 0. The
-release timing, including the first cycle in which each port accepts a transfer, is given in
-the specification (section 3.2).
+An asserted reset passes two synchronizer flip-flops and a distribution register, so the
+outputs keep their values for the first three edges. Every AXI4 VALID and READY output is 0
+from the fourth ``clk_core`` edge at which ``rst_core_n`` is sampled low, and camera words are
+ignored. ``link_tx_valid`` and ``link_rx_ready`` are 0 from the fourth ``clk_link`` edge at
+which either reset is sampled low. These outputs stay 0 until the release, whose timing,
+including the first cycle in which each port accepts a transfer, is given in the
+specification (section 3.2).
 
 ---------------
 2. Camera input
@@ -178,6 +181,7 @@ long packet of DT 0x39                   not stored, its CRC checked, a frame ke
 ``camN_err`` on a DT 0x39 payload word   counted in CRC_ERRORS, with no drop
 sot before the end of a DT 0x39 packet   the packet ends unchecked, the sot word starts a new packet, no drop
 FE outside a frame, FS inside a frame    FE is ignored, FS drops the frame in progress and the one it starts
+FS after a drop, before the dropped FE   starts a new frame, as outside a frame
 FS while the previous claim is open      the frame that this FS starts is dropped and counted in CAP_DROPS
 =======================================  ============================================================
 
@@ -350,7 +354,8 @@ words after a packet's end without sot  ignored
 Registers are 32 bits wide, at 16-bit addresses in the segment, core and register format of the
 Cryptech core address map (address format). An address has 3 bits of segment, 5 bits of core
 and 8 bits of register. Segment 0, core 0 holds the global registers at 0x0000 to 0x00FF.
-Segment 1, core c+1 holds camera c at 0x2100 + 0x100 x c. Every other address is unmapped.
+Segment 1, core c+1 holds camera c at 0x2100 + 0x100 x c. Every other address is unmapped,
+including those inside these cores that hold no register (0x0003 to 0x0007, for example).
 Reading an unmapped address returns 0, and reading or writing one records ERR_CODE 0x03.
 
 6.2 Global registers
@@ -391,7 +396,7 @@ Offset  Name             Access  Reset       Locked  Meaning
 0x11    CAP_DROPS        RO      0x00000000          frames dropped at capture
 0x12    FRAMES_SENT      RO      0x00000000          frames replayed
 0x13    REPLAY_DROPS     RO      0x00000000          frames dropped or abandoned at replay
-0x14    LATE_LINES       RO      0x00000000          lines sent after their due time
+0x14    LATE_LINES       RO      0x00000000          lines whose data was not in the line store when they fell due
 0x15    CRC_ERRORS       RO      0x00000000          long packets with a payload CRC error
 0x16    ECC_CORRECTED    RO      0x00000000          headers corrected
 0x17    ECC_ERRORS       RO      0x00000000          uncorrectable headers
@@ -408,7 +413,8 @@ is accepted, and then every frame with a line is dropped as overlong.
 BUF_COUNT may be written while frames are stored, and they replay in capture order. A claim
 whose capture pointer lies at or beyond BUF_COUNT uses buffer 0. The replay pointer follows the
 capture pointer's buffers, and moves to buffer 0 once it has passed every frame stored before
-that claim (specification, section 5.2). A LINE_TIME or FRAME_TIME of 0 acts as 1.
+that claim (specification, section 5.2). A LINE_TIME or FRAME_TIME of 0 acts as 1, a due
+time in every cycle.
 
 6.4 Commands
 ~~~~~~~~~~~~
@@ -470,9 +476,9 @@ Counter          Counts when
 ===============  ============================================================
 FRAMES_CAPTURED  a frame becomes COMPLETE, after its last write response
 CAP_DROPS        a frame is dropped at capture or by a write error, once per frame
-FRAMES_SENT      a frame's FE enters the link FIFO
+FRAMES_SENT      the output scheduler takes a frame's FE (specification, section 5.5), after which a link reset can cut only the FE beat
 REPLAY_DROPS     a frame is dropped at its due time or by a read error, or abandoned by STOP or a link reset
-LATE_LINES       a late line starts
+LATE_LINES       a late line is offered to the output scheduler, when its data arrives
 CRC_ERRORS       a line or a DT 0x39 packet ends with a CRC mismatch, or a DT 0x39 packet with a PHY error in its payload
 ECC_CORRECTED    a header is corrected, in a data or parity bit
 ECC_ERRORS       a header is uncorrectable
@@ -507,6 +513,7 @@ BUF_COUNT write and a last write response     the capture pointer advances with 
 configuration write and read to one register  cannot meet, commands run one at a time in arrival order, so a read after a write returns the written value or, if the write was discarded, the old one
 error and CLEAR_ERR                           cannot meet, both come from commands, in arrival order
 two channels' lines due at once               round-robin by whole line, order between them free
+read-back requests of several channels        taken one at a time in round-robin order, and a request whose channel is still reading its previous line holds the others behind it (specification, section 2.3)
 configuration response and a due line         the response goes between packets, order free
 configuration packet during a reset           not taken, ``link_rx_ready`` is 0
 ============================================  ============================================================
