@@ -6,28 +6,30 @@ Camera Speed-Bridge Port ECO Revision Note
 1. Revisions
 ------------
 
-Release 1.4 delivers three databases built by ECO scripts on routed layouts. The base
-revision is the release 1.2 routed base with two functional ECOs: the frame-number fix, so
+Release 1.5 delivers three databases built by ECO scripts on routed layouts. The base
+revision is the release 1.2 routed base with three functional ECOs: the frame-number fix, so
 that a link reset between an FS offer and its FIFO write gives the frame number back
-(Camera Speed-Bridge Port Specification, sections 5.6 and 7.11), and the configuration-type
-fix, so that a camera's DT 0x39 long packet is never stored as a line and has its CRC checked
-(sections 5.1 and 7.12). The ECO revision follows the memory subsystem's revised floorplan on
-that base. Its 265 read-return pins (``m_axi_rid``, ``m_axi_rdata``, ``m_axi_rresp``,
-``m_axi_rlast``, ``m_axi_rvalid`` and ``m_axi_rready``) stand in the northern half of the east
-edge, between the write-channel pins, and its memory-port budget is 515 ps on every input and
-output. Its RTL, netlist logic, macros, clock tree and every other pin are those of the base
-revision. The method is given in the specification, section 7.8. The final layout of
-``csb_port-1200`` is its release 1.2 routed layout with the configuration-type ECO.
+(Camera Speed-Bridge Port Specification, sections 5.6 and 7.11), the configuration-type fix,
+so that a camera's DT 0x39 long packet is never stored as a line and has its CRC checked
+(sections 5.1 and 7.12), and the replay fix, so that the replay pointer stays on the capture
+pointer's buffers across a BUF_COUNT write and a frame without lines starts at the next due
+time (sections 5.2, 5.5 and 7.13). The ECO revision follows the memory subsystem's revised
+floorplan on that base. Its 265 read-return pins (``m_axi_rid``, ``m_axi_rdata``,
+``m_axi_rresp``, ``m_axi_rlast``, ``m_axi_rvalid`` and ``m_axi_rready``) stand in the northern
+half of the east edge, between the write-channel pins, and its memory-port budget is 515 ps on
+every input and output. Its RTL, netlist logic, macros, clock tree and every other pin are
+those of the base revision. The method is given in the specification, section 7.8. The final
+layout of ``csb_port-1200`` is its release 1.2 routed layout with the configuration-type and
+replay ECOs.
 
 ``make frame-fix`` builds release 1.3's base from the release base's routed database, ``make
-type-fix`` the delivered base from it, ``make eco`` the ECO revision from the delivered base
-and ``make grade-final`` the final layout of ``csb_port-1200``, and ``make signoff-base``,
-``make signoff-eco`` and ``make signoff-1200`` sign them off with their own configurations.
-The frame-number ECO's figures come from the sign-off run r26 of release 1.3 and the other
-figures of this note from the sign-off run r29 of release 1.4, unless another run is named.
-The release run r30 of release 1.4 (commit 01b99b0) rebuilt all three databases from a fresh
-clone and gave the same sign-off figures: SIGNOFF PASS in each, 162 and 159 cells added by the
-configuration-type ECO, 2.78% for the pin ECO, and the same slack in every mode and corner.
+type-fix`` release 1.4's base from it, ``make replay-fix`` the delivered base from that,
+``make eco`` the ECO revision from the delivered base and ``make grade-final`` the final
+layout of ``csb_port-1200``, and ``make signoff-base``, ``make signoff-eco`` and ``make
+signoff-1200`` sign them off with their own configurations. The frame-number ECO's figures
+come from the sign-off run r26 of release 1.3, the configuration-type ECO's from run r29 of
+release 1.4, and the other figures of this note from the sign-off run r31 of release 1.5,
+unless another run is named.
 
 --------------------
 2. Frame-number ECO
@@ -129,18 +131,77 @@ Packet registers, SS (flow)       +57.8              +5.2               +31.5   
 Packet registers, FF (flow)       +27.5              +27.5              +31.8              +29.0
 ================================  =================  =================  =================  =================
 
-The worst setup path of the delivered base now runs from ``u_cap0.word_sot`` through the line
+The worst setup path of release 1.4's base runs from ``u_cap0.word_sot`` through the line
 start into the new packet-start signal and on to ``u_cap0.crc_acc[15]``, since the new gate
 joins the line start late in the cycle and drives the packet registers' loads. In
 ``csb_port-1200`` the worst path of the packet registers runs from a camera's BUF_LINES
 register through the line start to ``u_cap1.crc_acc[7]``.
 
-Together with the frame-number ECO, the delivered base differs from the release 1.2 base by
+Together with the frame-number ECO, release 1.4's base differs from the release 1.2 base by
 300 added cells (16 registers, 252 gates, 31 inverters and one buffer) and none resized, moved
 or removed, 0.39% of 77,876 (``scripts/cell_change.py``).
 
+----------------
+4. Replay ECO
+----------------
+
+The script ``eco/replay_fix.tcl`` adds the third patch's logic to release 1.4's base and to
+the final layout of ``csb_port-1200``, each against its own start, and removes the replay
+pointers' old next-state logic, which nothing else reads. The change, as the sign-off
+command's frozen check counts it, is given in the following table.
+
+=============================  ==============  =================
+Cells                          Base            ``csb_port-1200``
+=============================  ==============  =================
+Start, placed                  78,176          79,554
+Added                          294             283
+Resized                        0               0
+Moved                          0               0
+Removed                        53              62
+Changed share                  0.44%           0.43%
+Nets routed again              571             560
+=============================  ==============  =================
+
+In the base the added cells are 36 scan flip-flops (``capturing``, ``replay_wrap`` and
+``restart_pending`` of each camera, ``restart_buffer[0]`` to ``[19]`` and ``reset_on_take`` of
+each replay channel, named as in the reference netlist), 211 gates, 43 inverters and, from the
+repair, one buffer and three hold cells. The specification, section 7.13, breaks the gates
+down by function. In ``csb_port-1200`` there are 208 gates, 33 inverters, five buffers and one
+hold cell. Every removed cell is named in the frozen table of its revision's configuration.
+No cell of either start moved or changed size, so the frozen check's placement, ports, pins and
+outline items have no change, and its clock-tree item only the 36 new sinks. No clock buffer or
+clock gate was added, removed, moved or resized.
+
+Each new register joins the leaf of the nearest register of the ungated core tree
+(``clknet_leaf_336`` to ``377`` in the base, ``clknet_leaf_172`` to ``385`` in
+``csb_port-1200``) and a core scan chain where the detour through it is shortest. In the base
+chains 1 and 3 gained ten registers each, chain 4 six, chain 2 five, chain 9 three and chains 5
+and 8 one each, so chains 2, 6, 8, 9 and 14 now invert (section 9 of the integration notes
+gives the lengths).
+
+The worst slack before and after the change is given in the following table, in ps. The
+flow's figures are the script's own on its extraction, for the paths into the registers that
+the patch changes or adds; the sign-off figures are the command's.
+
+==================================  =================  =================  =================  =================
+Figure                              Base, start (r29)  Base (r31)         1200, start (r29)  1200 (r31)
+==================================  =================  =================  =================  =================
+Setup at SS, sign-off               +23.3              +23.3              +8.7               +9.2
+Hold at FF, sign-off                +10.2              +9.8               +8.4               +8.1
+Changed registers, SS (flow)        +93.4              +54.3              +92.4              +34.9
+Changed registers, FF (flow)        +49.5              +39.6              +37.0              +30.9
+==================================  =================  =================  =================  =================
+
+The worst changed path of both revisions runs from a camera's BUF_COUNT register through the
+claim pointer's compare into ``claim_state``, which now also reads the capture flag. Before the
+repair the routed layout missed by up to 186.6 ps in the base and 384.7 ps in
+``csb_port-1200``, on the new NOR4 gates that decode the operation state and a zero line count
+and drive long wires, and the repair's resizing closed them. Every other path keeps its
+release 1.4 slack, and the worst setup path of the base is still the capture unit's packet
+start.
+
 -------
-4. Pins
+5. Pins
 -------
 
 The moved pins are on M4 of the east edge. Their positions in each revision, read from the
@@ -161,7 +222,7 @@ span of ``clk_core`` and ``rst_core_n`` but clear of both pins. Every other pin 
 base has it.
 
 -------------------------
-5. Pin ECO instance delta
+6. Pin ECO instance delta
 -------------------------
 
 The pin ECO's change to the delivered base, as the sign-off command's frozen check counts it,
@@ -170,24 +231,25 @@ is given in the following table. A cell that was resized and moved counts in bot
 ===============================  ======
 Cells                            Count
 ===============================  ======
-Delivered base, placed           78,176
-Added                            1,909
+Delivered base, placed           78,417
+Added                            1,919
 Resized                          122
 Moved                            143
 Removed                          264
-Added, resized, moved            2.78%
+Added, resized, moved            2.79%
 Added, resized, moved, removed   3.12%
 ===============================  ======
 
-The goal of at most 3% counts added, resized and moved cells, and 2.78% is measured against it,
-with the frozen table's start moved to the delivered base so that it counts the pin move
-alone. The added cells are buffers on the new long wires and hold cells. The moved cells are
-the port buffers of the read-return inputs, which follow their pins. The removed cells are the
-145 hold cells behind those buffers, which the script takes out, and 119 cells that the later
-repair removed. No clock buffer or clock gate changed, the base's split clock gates and their
-nets among them, and no flip-flop was added. On release 1.3's base the same script changed
-2.74% of 78,014 cells (run r26), on release 1.2's base 2.72% of 77,876 (run r23), on run r21's
-unbounded tree 1.41% of 76,010, and in release 1.1 1.71% of 82,149.
+The goal of at most 3% counts added, resized and moved cells, and 2.79% is measured against it,
+with the frozen table's start moved to the delivered base so that it counts the pin move alone.
+The added cells are buffers on the new long wires and hold cells. The moved cells are the port
+buffers of the read-return inputs, which follow their pins. The removed cells are the 145 hold
+cells behind those buffers, which the script takes out, and 119 cells that the later repair
+removed. No clock buffer or clock gate changed, the base's split clock gates and their nets
+among them, and no flip-flop was added. On release 1.4's base the same script changed 2.78% of
+78,176 cells (run r30), on release 1.3's base 2.74% of 78,014 cells (run r26), on release 1.2's
+base 2.72% of 77,876 (run r23), on run r21's unbounded tree 1.41% of 76,010, and in release 1.1
+1.71% of 82,149.
 
 The base names each input pin's buffer ``port_<port>`` and the hold cells behind it
 ``port_<port>_hold<k>``. The frozen check holds ports, clock tree, logic, placement, pins and
@@ -207,7 +269,7 @@ listed      every excepted name matches a change
 ==========  =======================================================
 
 ---------------------
-6. Memory-port timing
+7. Memory-port timing
 ---------------------
 
 The memory-port paths at SS, on the sign-off command's extracted parasitics of each revision
