@@ -288,10 +288,6 @@ package csb_ref_pkg;
   int cap_next_line [4];
   bit cap_next_hdr  [4];
   int ring_ptr      [4];
-
-  // Buffers that a write may reach while a BUF_COUNT write is raced against
-  // a claim, 0 outside such a race
-  int ring_floor    [4];
   int bq_frame [4][$];
   int bq_line  [4][$];
 
@@ -723,7 +719,7 @@ package csb_ref_pkg;
       if (fr_written[f] != fr_lines[f] || fr_b_wait[f] != 0 || fr_b_error[f]) return;
       if (fr_lines[f] == 0) fr_buffer[f] = ring_ptr[c];
       fr_complete[f] = 1;
-      ring_ptr[c] = (fr_buffer[f] + 1 >= int'(m_count[c][5:0])) ? 0 : fr_buffer[f] + 1;
+      ring_ptr[c] = (fr_buffer[f] + 1) % int'(m_count[c][5:0]);
       comp_q[c].push_back(f);
       rp_last_time[c] = $realtime;
       tot[c][C_CAPTURED]++;
@@ -767,9 +763,7 @@ package csb_ref_pkg;
       c = id;
       base  = 64'(ring_base(c));
       pitch = 64'(m_lines[c][15:0]) * 8192;
-      if (addr < base ||
-          addr >= base + pitch * 64'((ring_floor[c] > int'(m_count[c][5:0])) ? ring_floor[c] :
-                                     int'(m_count[c][5:0]))) begin
+      if (addr < base || addr >= base + pitch * 64'(m_count[c][5:0])) begin
         fail($sformatf("AW camera %0d: address %h outside its ring", c, addr));
         return;
       end

@@ -853,10 +853,14 @@ module csb_ring_count_tb;
   endtask
 
   // A BUF_COUNT write of 4 to 2 meets the claim of a frame at buffer 2,
-  // which goes to buffer 2 by the old count or to buffer 0 by the new one
+  // which goes to buffer 2 by the old count or to buffer 0 by the new one.
+  // The reference model takes the write only once the raced frame has
+  // completed, so that it still accepts buffer 2, and the ring pointer is
+  // then stepped by the wrap rule at the new count.
   task automatic race_claim(input longint offset);
     string  phase;
     int     sent;
+    int     frame;
     longint start;
     phase = $sformatf("claim race at FS offset %0d", offset);
     move_pointer(2, phase);
@@ -865,17 +869,21 @@ module csb_ring_count_tb;
     race_choices = '{2, 0};
     race_frame   = frame_wc.size();
     race_pending = 1;
-    ring_floor[camera] = 4;
     push_frame(start + FRAME_LEAD + offset, 2, 0);
+    frame = frame_used - 1;
     to_core_edge(start + RACE_WRITE_AT);
-    write_register(cam_addr(camera, R_COUNT), 32'd2);
+    model::push_write(cam_addr(camera, R_COUNT), 32'd2);
+    wait_rx_idle();
     wait_camera();
-    if (race_pending) miss($sformatf("%s: the raced frame wrote nothing", phase));
+    while (!fr_complete[frame] && core_edges < start + COUNTER_LIMIT) @(negedge clk_core);
+    if (race_pending || !fr_complete[frame])
+      miss($sformatf("%s: the raced frame was not written", phase));
     race_pending = 0;
+    model::reg_write(cam_addr(camera, R_COUNT), 32'd2);
+    ring_ptr[camera] = (frame_buffer[race_frame] + 1 >= 2) ? 0 : frame_buffer[race_frame] + 1;
     start_replay();
     wait_replayed(sent + 1, SHORT_FRAME_TIME, phase);
     stop_replay(phase);
-    ring_floor[camera] = 0;
     set_count(4, phase);
   endtask
 
