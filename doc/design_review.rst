@@ -317,13 +317,13 @@ by cycle.
 |         | make the replay pointer wait at a FREE     |          |                                            |                                |        |
 |         | buffer or skip a stored frame.             |          |                                            |                                |        |
 +---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
-| V3      | FRAME_TIME 0 was accepted and undefined,   | low      | LINE_TIME and FRAME_TIME of 0 act as 1, as | no test at 0; the lineless-    | open   |
-|         | so a frame without lines had no next due   |          | the design does (interface, section 6.3).  | frame test runs FRAME_TIME 1   |        |
-|         | time to start at.                          |          | No test at 0 was added.                    | to 13, run r31                 |        |
+| V3      | FRAME_TIME 0 was accepted and undefined,   | low      | LINE_TIME and FRAME_TIME of 0 act as 1, as | lineless-frame short,          | closed |
+|         | so a frame without lines had no next due   |          | the design does (interface, section 6.3).  | FRAME_TIME 0 to 13, run r32    |        |
+|         | time to start at.                          |          |                                            |                                |        |
 +---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
-| V4      | A BUF_COUNT write and a claim or a last    | low      | The order is free and frames replay in     | no test hits the cycle; the    | open   |
-|         | write response in one cycle: the claim or  |          | capture order either way (interface,       | review's search of both orders |        |
-|         | the step uses the old or the new count, so |          | section 7).                                |                                |        |
+| V4      | A BUF_COUNT write and a claim or a last    | low      | The order is free and frames replay in     | ring-count race, 24 claim and  | closed |
+|         | write response in one cycle: the claim or  |          | capture order either way (interface,       | 24 response offsets, both      |        |
+|         | the step uses the old or the new count, so |          | section 7).                                | claim outcomes seen, run r32   |        |
 |         | a frame's buffer depends on a one-cycle    |          |                                            |                                |        |
 |         | race.                                      |          |                                            |                                |        |
 +---------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+--------+
