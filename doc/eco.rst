@@ -273,25 +273,27 @@ listed      every excepted name matches a change
 ---------------------
 
 The memory-port paths at SS, on the sign-off command's extracted parasitics of each revision
-(``scripts/port_paths.tcl``), have the setup slack given in the following table.
+in the release run r32 (``scripts/port_paths.tcl``), have the setup slack given in the
+following table.
 
 ===============  ============  ============  ============
 Paths            Base, 420 ps  Base, 515 ps  ECO, 515 ps
 ===============  ============  ============  ============
-WREADY fan-out   +202.7 ps     +107.7 ps     +102.9 ps
-AWREADY fan-out  +171.4 ps     +76.4 ps      +67.6 ps
-ARREADY fan-out  +157.7 ps     +62.7 ps      +55.6 ps
-Other inputs     +211.4 ps     +116.4 ps     +77.1 ps
-Outputs          +262.3 ps     +167.3 ps     +129.2 ps
+WREADY fan-out   +207.4 ps     +112.4 ps     +108.9 ps
+AWREADY fan-out  +175.6 ps     +80.6 ps      +65.1 ps
+ARREADY fan-out  +162.8 ps     +67.8 ps      +57.2 ps
+Other inputs     +216.5 ps     +121.5 ps     +80.2 ps
+Outputs          +257.7 ps     +162.7 ps     +123.8 ps
 ===============  ============  ============  ============
 
-The worst memory-port slack of the ECO revision is +64.0 ps as the sign-off command reads it,
-on the ARREADY fan-out to ``u_spill.u_reader.m_axi_arlen[2]``, against +63.1 ps in release 1.3
-and +62.9 ps in release 1.2. The base's classes equal release 1.3's, since the
-configuration-type ECO touched no memory-port path. The port budgets count from the register
-whose clock arrives nearest the tree's mean, and the sign-off command, which weighs all three
-corners, and the script, which loads the slow corner alone, choose differently, so the script
-reads the ARREADY class 8.4 ps worse than the command. The revision's worst setup path is the
-``rst_core_n`` reset crossing, +45.6 ps. Hold is met at every corner in both revisions, +10.2
-ps at FF. Figures that rest on the typical-only SRAM
-views are estimates.
+The worst memory-port slack of the ECO revision is +60.3 ps as the sign-off command reads it,
+on the ARREADY fan-out to ``u_spill.u_reader.m_axi_arlen[2]``, against +64.0 ps in release
+1.4. The replay ECO touched no memory-port path, but its 36 new clock sinks moved the
+register that the port budgets count from, so in the base every input class reads 4.2 to 5.1
+ps better and the outputs 4.6 ps worse than in release 1.4. In the ECO revision, whose pin ECO
+ran again on the new base, the classes moved by -5.4 to +6.0 ps. The sign-off command, which weighs
+all three corners, and the script, which loads the slow corner alone, choose that register
+differently, so the two read the ARREADY class a few ps apart. The revision's worst setup path
+is the sender's FS-write report, +38.8 ps. Hold is met at every corner in both revisions, +9.8
+ps at FF in the base and +10.2 ps in the ECO revision. Figures that rest on the typical-only
+SRAM views are estimates.

@@ -165,19 +165,19 @@ hold in ps).
 ==============  ==========  ==========  ==========  ==========  ==========  ==========
 Interface       Base, SS    Base, FF    ECO, SS     ECO, FF     1200, SS    1200, FF
 ==============  ==========  ==========  ==========  ==========  ==========  ==========
-Read return     +51.5       +13.6       +19.1       +12.8       +11.0       +9.8
-Read address    +58.2       +19.7       +57.6       +19.7       +16.8       +22.2
-Write           +50.9       +16.7       +53.1       +19.1       +16.9       +21.3
-Cameras         +25.5       +9.8        +25.5       +9.8        +24.1       +14.2
+Read return     +51.4       +13.6       +21.8       +10.6       +10.6       +9.7
+Read address    +58.1       +19.7       +57.7       +19.7       +16.3       +22.2
+Write           +51.2       +16.7       +53.3       +19.1       +16.5       +21.3
+Cameras         +25.4       +9.8        +25.4       +9.8        +24.0       +14.2
 Link            +58.3       +18.2       +58.3       +18.2       +61.2       +20.4
-Resets          +58.6       +18.8       +59.8       +19.6       +64.2       +23.5
-Test            +70.6       +19.1       +69.4       +18.0       +26.0       +22.1
+Resets          +58.5       +18.8       +59.5       +19.4       +64.2       +23.5
+Test            +70.5       +19.1       +69.3       +18.0       +25.9       +22.1
 ==============  ==========  ==========  ==========  ==========  ==========  ==========
 
-The figures come from the views of the release 1.3 databases of the base and the ECO revision
-(run r26) and of the release 1.2 layout of ``csb_port-1200`` (run r24), in functional mode;
-the loads in shift mode passed too. The camera inputs of the base and the ECO revision keep
-9.8 ps of hold through the fast model, and the ECO revision's read return 12.8 ps.
+The figures come from the views of the release 1.5 databases of all three revisions (run
+r32), in functional mode; the loads in shift mode passed too. The camera inputs of the base
+and the ECO revision keep 9.8 ps of hold through the fast model, and the ECO revision's read
+return 10.6 ps.
 
 --------------------
 8. Power and IR drop
@@ -186,44 +186,50 @@ the loads in shift mode passed too. The camera inputs of the base and the ECO re
 The block's supply pins are its vertical M7 straps (VDD and VSS at 10.8 um pitch), and nothing
 in the block is routed above M7. The chip's grid connects to them from above. For analysis the
 banks take 2.0 mW each and the four smaller macros 0.8 mW each, 35.2 mW per copy. In the
-workload run of release 1.2 (runs r23 and r24) the sign-off command read 122.2 mW at TT for the
-base and 122.3 mW for the ECO revision, of which 96.5 mW come from the SRAMs, and 133.1 mW for
-``csb_port-1200`` at 1,200 MHz, of which 103.7 mW come from the SRAMs. The SRAMs' power tables are typical only, so the figures are
-estimates.
+workload run of release 1.5 (run r32) the sign-off command read 122.3 mW at TT for the
+base and 122.4 mW for the ECO revision, of which 96.5 mW come from the SRAMs, and 133.2 mW for
+``csb_port-1200`` at 1,200 MHz, of which 103.7 mW come from the SRAMs. The SRAMs' power
+tables are typical only, so the figures are estimates.
 
 Static IR drops add across the hierarchy, so the chip's limit is shared between the levels.
 The block holds its own drop to 3% per rail, measured from its M7 pins, and used
 1.01% (7.0 mV) of it in the base and the ECO revision and 1.18% (8.2 mV) in
-``csb_port-1200`` with the workload's activity at 1,200 MHz (estimates, release 1.2). The chip's grid must
-hold the drop from the chip's supply to those pins within the chip's limit less 3%.
+``csb_port-1200`` with the workload's activity at 1,200 MHz (estimates, release 1.5). The
+chip's grid must hold the drop from the chip's supply to those pins within the chip's limit less 3%.
 
 -------
 9. Test
 -------
 
 The block has 16 scan chains, stitched by location, whose lengths in the base and the ECO
-revision of release 1.4 are given in the following table. Every scan flip-flop inverts, so a chain of odd
-length delivers its input inverted at its output.
+revision of release 1.5 are given in the following table. Every scan flip-flop inverts, so a
+chain of odd length delivers its input inverted at its output.
 
 =============================  ============  ======  ===================================
 Chains                         Clock         Length  Ports
 =============================  ============  ======  ===================================
-0, 2, 4 and 10 to 13           ``clk_core``  1,262   ``scan_in[i]``, ``scan_out[i]``
-5, 6 and 14                    ``clk_core``  1,263   ``scan_in[i]``, ``scan_out[i]``
-1, 3 and 8                     ``clk_core``  1,264   ``scan_in[i]``, ``scan_out[i]``
-7 and 9                        ``clk_core``  1,266   ``scan_in[i]``, ``scan_out[i]``
+0 and 10 to 13                 ``clk_core``  1,262   ``scan_in[i]``, ``scan_out[i]``
+6 and 14                       ``clk_core``  1,263   ``scan_in[i]``, ``scan_out[i]``
+5                              ``clk_core``  1,264   ``scan_in[i]``, ``scan_out[i]``
+8                              ``clk_core``  1,265   ``scan_in[i]``, ``scan_out[i]``
+7                              ``clk_core``  1,266   ``scan_in[i]``, ``scan_out[i]``
+2                              ``clk_core``  1,267   ``scan_in[i]``, ``scan_out[i]``
+4                              ``clk_core``  1,268   ``scan_in[i]``, ``scan_out[i]``
+9                              ``clk_core``  1,269   ``scan_in[i]``, ``scan_out[i]``
+1 and 3                        ``clk_core``  1,274   ``scan_in[i]``, ``scan_out[i]``
 15                             ``clk_link``  450     ``scan_in[15]``, ``scan_out[15]``
 =============================  ============  ======  ===================================
 
 In release 1.2 chains 0 to 13 held 1,262 flip-flops and chain 14 1,263. The frame-number ECO
 of release 1.3 put its eight flip-flops into chains 5 and 8 (one each) and 7 and 9 (three
-each), and the configuration-type ECO of release 1.4 its eight into chains 1 and 3 (two each)
-and 6, 7, 8 and 9 (one each), so chains 5, 6 and 14 now deliver their input inverted. The ECO
-revision has the base's chains. ``csb_port-1200`` was stitched by location afresh with 19,389
-scan flip-flops, and its configuration-type ECO added eight more, so that chains 0 to 14 of
-``clk_core`` hold 1,262 to 1,266 flip-flops each and chain 15 of ``clk_link`` 450, and the
-inversion of each chain follows its length. The scan-chain report of ``make signoff`` gives
-each chain's length.
+each), the configuration-type ECO of release 1.4 its eight into chains 1 and 3 (two each) and
+6, 7, 8 and 9 (one each), and the replay ECO of release 1.5 its 36 into chains 1 and 3 (ten
+each), 4 (six), 2 (five), 9 (three) and 5 and 8 (one each), so chains 2, 6, 8, 9 and 14 now
+deliver their input inverted. The ECO revision has the base's chains. ``csb_port-1200`` was
+stitched by location afresh with 19,389 scan flip-flops, and its two ECOs added 44 more, so
+that chains 0 to 14 of ``clk_core`` hold 1,262 to 1,280 flip-flops each and chain 15 of
+``clk_link`` 450, and the inversion of each chain follows its length. The scan-chain report
+of ``make signoff`` gives each chain's length.
 
 In shift mode ``scan_en`` and ``test_mode`` are 1, and ``scan_en`` is also the test enable of
 every clock gate. A scan shift through every chain of each revision's routed netlist (16
@@ -233,9 +239,9 @@ chains, 0 wrong bits) is part of ``make signoff``.
 10. Hand-off views
 ------------------
 
-``make views`` writes the base revision's views from the configuration-type ECO's database,
+``make views`` writes the base revision's views from the replay ECO's database,
 ``make eco-views`` those of the ECO revision and ``make views-1200`` those of
-``csb_port-1200`` from its configuration-type ECO's database, each a routed database. The views are given in the
+``csb_port-1200`` from its replay ECO's database, each a routed database. The views are given in the
 following table.
 
 ======================  ===============================================================
@@ -255,13 +261,14 @@ Each timing model is written in a session of its own and without the driving cel
 block's constraints, so that the chip's own drivers count once. ``make views-load``,
 ``make eco-views-load`` and ``make views-1200-load`` read the views as the chip would: the abstract and each model, one
 corner a session, with the block as a macro in a wrapper, the constraints of each mode moved
-onto the macro's clock pin, and the GDS with the kit's cells. On the three release 1.4
-databases (run r29, and again from the release build of run r30), as on those of release 1.3, every pin lay on its edge within its span, each model held 2,028 arcs (465 setup, 465
-hold and 1,090 clock-to-output), no pin but the ten constant outputs went unconstrained, and
-the GDS held the 20 SRAMs as black boxes and all 1,028 pin labels on their pins. Every slack
-in section 7 was positive through the models of all three revisions, at both corners in both
-modes. The base's models give an internal clock latency of 301.1 to 353.6 ps on ``clk_core``
-and 324.0 to 353.6 ps on ``clk_link`` at SS.
+onto the macro's clock pin, and the GDS with the kit's cells. On the three release 1.5
+databases (run r32, from the release build), as on those of releases 1.3 and 1.4, every pin
+lay on its edge within its span, each model held 2,028 arcs (465 setup, 465 hold and 1,090
+clock-to-output), no pin but the ten constant outputs went unconstrained, and the GDS held
+the 20 SRAMs as black boxes and all 1,028 pin labels on their pins. Every slack in section 7
+was positive through the models of all three revisions, at both corners in both modes. The
+base's models give an internal clock latency of 301.1 to 353.6 ps on ``clk_core`` and 324.0
+to 353.7 ps on ``clk_link`` at SS.
 
 The views have the following limits.
 
@@ -278,7 +285,64 @@ The views have the following limits.
 11. Release notes
 -----------------
 
-11.1 Release 1.4
+11.1 Release 1.5
+~~~~~~~~~~~~~~~~
+
+Release 1.5 keeps replay in capture order across a BUF_COUNT write and lets a frame without
+lines start when a due time falls during its take, in all three revisions. Up to release 1.4
+the replay pointer stepped modulo the BUF_COUNT of the moment while a claim restarted at
+buffer 0, so after a write of BUF_COUNT the two pointers could walk different rings. Replay
+then stopped, or skipped stored frames and sent them late and out of order. Now each frame's
+record carries the wrap of the capture pointer's step, the replay pointer steps with it, and
+it moves to buffer 0 once it has passed the frames stored before a claim restarted there
+(specification section 5.2, interface section 6.3). A claim restarted at buffer 0 waits for
+the camera's previous frame, as every claim does. A frame without lines whose take was
+answered after a due time now starts at the next due time rather than being dropped
+(specification section 5.5, rule 3). No port, pin, budget or cycle count of any interface
+changes, and with BUF_COUNT left as written before START the block behaves as in release 1.4.
+
+The change is a third RTL patch, applied after the other two, added to each routed database
+of release 1.4 as a functional ECO by one script (specification section 7.13). The revisions
+of the release are given in the following table.
+
+=================  ==========================================================  ============================
+Revision           Database                                                    Changed cells
+=================  ==========================================================  ============================
+Base               release 1.4's base with the replay ECO                       294 added, 53 removed, 0.44%
+ECO                the unchanged pin ECO on the new base                       2.79%
+``csb_port-1200``  release 1.4's layout with the replay ECO                     283 added, 62 removed, 0.43%
+=================  ==========================================================  ============================
+
+What changed in each database is given in the following table, from the release runs r30
+(release 1.4) and r32 (release 1.5); run r31 gave the same release 1.5 figures.
+
+=================================  ==========  ==========  ==========  ==========
+Figure                             Base, 1.4   Base, 1.5   1200, 1.4   1200, 1.5
+=================================  ==========  ==========  ==========  ==========
+Placed cells                       78,176      78,417      79,554      79,775
+Scan flip-flops                    19,397      19,433      19,397      19,433
+Cell area                          12,908 um2  12,941 um2  13,085 um2  13,118 um2
+Setup at SS                        +23.3 ps    +23.3 ps    +8.7 ps     +9.2 ps
+Hold at FF                         +10.2 ps    +9.8 ps     +8.4 ps     +8.1 ps
+Port-register skew                 19.3 ps     19.2 ps     12.9 ps     12.9 ps
+Worst clock-tree slew at SS        41.9 ps     43.1 ps     46.2 ps     46.2 ps
+=================================  ==========  ==========  ==========  ==========
+
+The 36 new flip-flops of each database sit on existing ``clk_core`` leaves, so the trees and
+the clock arrivals at the block's pins are those of release 1.4, and a chip balanced to the
+release 1.2 to 1.4 views needs no new balance. The scan chains of the base and the ECO
+revision are given in section 9. The base's worst setup path is still the capture unit's
+packet-start signal (+23.3 ps).
+
+The hand-off views of all three revisions are written from the new databases (section 10).
+The release run r32, one ``make signoff`` of a fresh clone of commit 59423bd in the project's
+folder with an empty build folder, gave SIGNOFF PASS for all three revisions with the lock
+check applied, and the project's own checks passed on all three, the ring-count and
+lineless-frame tests on each routed netlist at its own period among them. Its databases have
+the digests of the work build's run r31, its figures equal that run's, and the views that it
+wrote were read back as the chip reads them.
+
+11.2 Release 1.4
 ~~~~~~~~~~~~~~~~
 
 Release 1.4 keeps a camera's long packets of the reserved configuration type (DT 0x39) out of
@@ -324,7 +388,7 @@ chip balanced to the release 1.2 or 1.3 views needs no new balance. Scan chains 
 base and the ECO revision each hold two more flip-flops and chains 6 to 9 one more (section
 9). The base's worst setup path is now the capture unit's new packet-start signal (+23.3 ps).
 The memory-port slack of every class of the base equals release 1.3's, and the ECO revision's
-worst memory-port path is the ARREADY fan-out at +64.0 ps (ECO note, section 6).
+worst memory-port path is the ARREADY fan-out at +64.0 ps (ECO note, section 7).
 
 The hand-off views of all three revisions are written from the new databases (section 10).
 The release run r30, one ``make signoff`` of a fresh clone of commit 01b99b0 in the project's
@@ -333,7 +397,7 @@ check applied, and the project's own checks passed on all three. Its figures equ
 the work build's run r29 that the table gives, and the views that it wrote from the release
 build were read back as the chip reads them.
 
-11.2 Release 1.3
+11.3 Release 1.3
 ~~~~~~~~~~~~~~~~
 
 Release 1.3 gives the frame number back after a link reset in the base and ECO databases.
@@ -387,7 +451,7 @@ own checks passed on all three. The run took 3 hours 10 minutes 4 seconds with a
 43.3 GB of memory, reached while a testbench was compiled beside it, and 38.9 GB after
 that had ended.
 
-11.3 Release 1.2
+11.4 Release 1.2
 ~~~~~~~~~~~~~~~~
 
 Release 1.2 rebuilds the clock trees of all three revisions, so that every pin of both trees
@@ -438,7 +502,7 @@ empty build folder (run r24): SIGNOFF PASS for ``csb_port``, ``csb_port-eco`` an
 since the clone lay outside the project's folder; the lock check of the same commit passed
 there.
 
-11.4 Release 1.1
+11.5 Release 1.1
 ~~~~~~~~~~~~~~~~
 
 Release 1.1 adds ``csb_port-1200`` for the 9,600 MT/s frame memory, at a core clock of
@@ -472,7 +536,7 @@ weaknesses, beside those of release 1.0 that it shares, are the following.
 - The camera inputs have 1.1 ps of hold at FF through the fast model, the least of any
   interface at the block's pins.
 
-11.5 Release 1.0
+11.6 Release 1.0
 ~~~~~~~~~~~~~~~~
 
 Release 1.0 is commit afae584, whose clean ``make signoff`` (run r13) signed off both

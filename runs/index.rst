@@ -62,6 +62,9 @@ r30  01b99b0  release run, 1200, PASS   +8.7      0       +8.4   0         0    
 r31  a259cff  sign-off, base, PASS      +23.3     0       +9.8   0         0    12,941 um2
 r31  a259cff  sign-off, ECO, PASS       +38.8     0       +10.2  0         0    13,052 um2
 r31  a259cff  sign-off, 1200, PASS      +9.2      0       +8.1   0         0    13,118 um2
+r32  59423bd  release run, base, PASS   +23.3     0       +9.8   0         0    12,941 um2
+r32  59423bd  release run, ECO, PASS    +38.8     0       +10.2  0         0    13,052 um2
+r32  59423bd  release run, 1200, PASS   +9.2      0       +8.1   0         0    13,118 um2
 ===  =======  ========================  ========  ======  =====  ========  ===  ==========
 
 Hold is the worst over both modes; in r04 and r05 it is in shift mode, and
@@ -98,4 +101,5 @@ databases of release 1.4 in the work build, the base's and ``csb_port-1200``'s v
 only the record of the figures that the ECO moved. Run r30 is the release run of release 1.4, all three
 revisions from one ``make signoff`` of a fresh clone in the project's folder. Run r31 adds the replay ECO to release 1.4's base and to
 ``csb_port-1200``'s final layout and signs off all three databases of release 1.5 in the work
-build.
+build. Run r32 is the release run of release 1.5, all three revisions from one ``make signoff`` of
+a fresh clone in the project's folder.
