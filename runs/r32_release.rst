@@ -162,6 +162,11 @@ given in the integration notes, section 7. No flow stage ran again for them.
 ``make pictures`` and ``make pictures-1200`` drew the release build's layouts:
 r32_base_routed.png, r32_eco_routed.png, r32_1200_routed.png and r32_base_small.png.
 
+After the run a fresh clone of commit a2f5df7, which differs from 59423bd in documents and run
+records only, ran ``.ci/run`` with an empty home folder and passed in 7 minutes 26 seconds
+(446 s), with nothing else running, the lock check and the ring-count and lineless-frame
+tests at 0.938 and 0.833 ns among its items.
+
 6. Digests
 ==========
 

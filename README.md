@@ -117,7 +117,11 @@ figures, and the project's own checks (scan shift over the 19,433
 flip-flops, four-state, SLVT share, clock-tree slew, the frame-number,
 configuration-type, ring-count and lineless-frame tests, and at 1,200 MHz
 the memory-port paths) passed on every layout. The run took 1 hour 59 minutes and
-peaked at 45.6 GB of memory with swap. The following items are open.
+peaked at 45.6 GB of memory with swap. Its first try, at commit ba67313,
+was stopped when the lock check failed on a change that the ring-count
+test's race case had made to the locked reference model; the case now works
+with the model as it is (run r32, section 1.1). The following items are
+open.
 
 - In `csb_port-1200` the units are not held to the floorplan's regions
   (signoff/pending, `unit_regions`). Five tries at holding the capture units
@@ -189,7 +193,8 @@ The known weaknesses are the following.
 
 ## Building and testing
 
-The test command, which CI runs, is the following.
+The test command, which CI runs, is the following; a fresh clone ran it in
+7 minutes 26 seconds with an empty home folder (commit a2f5df7, run r32).
 
     make -j3 --output-sync=target test
 
